@@ -1,0 +1,69 @@
+// Stage 1 range predicate and radix digit per lane.
+module scu_predicate (
+  input  wire          clk,
+  input  wire          clk_root,
+  input  wire          scan_en,
+  input  wire          reset,
+
+  input  wire          gate_enable,
+  input  wire          beat_valid,
+  input  wire [1023:0] beat_data,
+  input  wire [15:0]   beat_mask,
+  input  wire          beat_last,
+  input  wire [31:0]   key_lo,
+  input  wire [31:0]   key_hi,
+  input  wire [4:0]    digit_offset,
+  input  wire          slice_enable,
+
+  output reg           pred_valid,
+  output reg  [15:0]   pred_survive,
+  output reg  [63:0]   pred_digit,
+  output reg           pred_last,
+  output reg           ranker_gate_enable
+);
+
+  wire        stage_clk;
+  reg  [15:0] survive;
+  reg  [63:0] digit;
+  reg  [31:0] key;
+  integer     lane;
+
+  // RANGE AND DIGIT
+  // Key bits above 31 read as zero, so offsets 29 to 31 give short digits.
+  always @(*) begin
+    survive = 16'b0;
+    digit = 64'b0;
+    for (lane = 0; lane < 16; lane = lane + 1) begin
+      key = beat_data[64*lane +: 32];
+      survive[lane] = beat_mask[lane] & slice_enable & (key >= key_lo) & (key <= key_hi);
+      digit[4*lane +: 4] = 4'({4'b0000, key} >> digit_offset);
+    end
+  end
+
+  // STAGE VALID
+  always @(posedge clk_root) begin
+    if (reset)
+      pred_valid <= 1'b0;
+    else
+      pred_valid <= beat_valid;
+  end
+
+  always @(posedge clk) begin
+    ranker_gate_enable <= reset | beat_valid;
+  end
+
+  // STAGE REGISTERS
+  scu_clock_gate u_gate_stage (
+    .clk_in      (clk_root),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .clk_out     (stage_clk)
+  );
+
+  always @(posedge stage_clk) begin
+    pred_survive <= survive;
+    pred_digit   <= digit;
+    pred_last    <= beat_last;
+  end
+
+endmodule
