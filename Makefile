@@ -1,0 +1,229 @@
+# A level's flow/LEVEL.mk builds on THREADS, BUILD, the ASAP7 lists (LIB_SLOW, LIB_SLOW_SLVT, LIB_DRIVER, TECH_LEF,
+# CELL_LEFS, CELL_LEFS_SLVT), DONT_USE_CELLS, $(call synth_env,...) and $(call layout_env,...) with the tool lines of
+# tools/tools.mk, and on $(call content_stamp,FILES,SETTINGS): a stage reruns only when its stamp's content changes.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := place-slice
+
+THREADS ?= 8
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR ?= /opt/signoff
+OPENROAD ?= openroad
+
+include tools/tools.mk
+
+# LIBRARIES
+# Cells map to LVT at the slow corner. The RVT buffer library is read only
+# because the constraints name BUFx2_ASAP7_75t_R as the port driver.
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LIB_SLOW := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
+LIB_DRIVER := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+# SLVT logic for the paths that need it (at most 32% of cells). Flops and
+# clock gates stay LVT, since no SLVT sequential library is read.
+LIB_SLOW_SLVT := $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
+CELL_LEFS_SLVT := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# CELL CHOICE
+# DFFHQx4 has no scan twin, and the other flops, latches and clock gates are
+# kept out so that every flop is a DFFHQN with an SDFH twin and every inferred
+# gate is the one clock gate cell.
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* \
+                  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *_ASAP7_75t_R
+TAP_CELL := TAPCELL_ASAP7_75t_L
+TIE_LOW_CELL := TIELOx1_ASAP7_75t_L
+
+# STAGE HELPERS
+# $(call content_stamp,FILES,SETTINGS)
+define content_stamp
+	@mkdir -p $(@D)
+	@files="$(strip $(filter-out FORCE,$(1)))"; \
+	test -n "$$files" || { echo "content_stamp: no input files for $@" >&2; exit 1; }; \
+	{ sha256sum $$files && echo '$(strip $(2))'; } > $@.next || { rm -f $@.next; exit 1; }; \
+	if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+# $(call synth_env,TOP,RTL_FILES,SDC,OUT_DIR,MORE_LIBS,PARAMETERS,BLACKBOXES), macro views last in MORE_LIBS
+synth_env = DESIGN=$(1) RTL_FILES="$(2)" SDC_FILE=$(3) SYNTH_DIR=$(4) \
+            SYNTH_LIBS="$(LIB_SLOW) $(LIB_DRIVER) $(5)" SYNTH_PARAMETERS="$(6)" SYNTH_BLACKBOXES="$(7)" \
+            DONT_USE_CELLS="$(DONT_USE_CELLS)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
+            SIGNOFF_DIR=$(SIGNOFF_DIR) THREADS=$(THREADS)
+
+# $(call layout_env,TOP,STAGE_DIR,MORE_LIBS,MORE_LEFS), macro views last in MORE_LIBS
+layout_env = DESIGN=$(1) STAGE_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+             LIB_FILES="$(LIB_SLOW) $(LIB_DRIVER) $(3)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+             MACRO_LEFS="$(4)" DONT_USE_CELLS="$(DONT_USE_CELLS)" TAP_CELL=$(TAP_CELL) \
+             TIE_LOW_CELL=$(TIE_LOW_CELL) SIGNOFF_DIR=$(SIGNOFF_DIR)
+
+.PHONY: FORCE tool-versions
+FORCE:
+
+tool-versions:
+	$(TOOL_VERSIONS); $(OPENROAD) -version
+
+# MACRO VIEWS FOR SIGN-OFF
+$(BUILD)/views/%.lib: $(LIB_DIR)/%.lib scripts/macro_views.tcl
+	tclsh scripts/macro_views.tcl $< $@
+
+# SLICE
+SLICE := scu_slice
+SLICE_DIR := $(BUILD)/$(SLICE)
+SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(SLICE).json"))["files"]))')
+SLICE_FUNC_SDC := constraints/$(SLICE).func.sdc
+SLICE_SHIFT_SDC := constraints/$(SLICE).shift.sdc
+SLICE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
+SLICE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SLICE_LIBS := $(LIB_SLOW_SLVT) $(SLICE_MACRO_LIBS)
+SLICE_LEFS := $(CELL_LEFS_SLVT) $(SLICE_MACRO_LEFS)
+SLICE_EFFORT ?= high
+SLICE_AIM ?= 0.92
+SLICE_BANKS ?= 16
+SLICE_KEEP_MIN_SIZE ?= 2000
+SLICE_LAYOUT_SCRIPTS := flow/common/libraries.tcl
+SLICE_SIGNAL_LAYERS := M2-M6
+SLICE_VIEWS := $(BUILD)/views/fakeregfile_128x64.lib
+
+# Layout steps add no SLVT cells, but for setup repair on the paths that miss.
+# The SLVT share stays well under the 32% ceiling, with room for the repairs
+# after the clock tree and routing.
+SLICE_LAYOUT_DONT_USE := $(DONT_USE_CELLS) *_ASAP7_75t_SL
+
+.PHONY: synth-slice count-slice floorplan-slice pdn-slice scan-slice place-slice abstract-slice \
+        check-floorplan-slice check-floorplan-bad-slice picture-slice views-slice
+
+synth-slice: $(SLICE_DIR)/synth/$(SLICE).v
+floorplan-slice: $(SLICE_DIR)/floorplan/$(SLICE).odb
+pdn-slice: $(SLICE_DIR)/pdn/$(SLICE).odb
+scan-slice: $(SLICE_DIR)/scan/$(SLICE).odb
+place-slice: $(SLICE_DIR)/place/$(SLICE).odb
+abstract-slice: $(SLICE_DIR)/abstract/$(SLICE).lef
+picture-slice: $(SLICE_DIR)/place/$(SLICE).png
+views-slice: $(SLICE_VIEWS)
+
+$(SLICE_DIR)/synth/inputs.sha256: $(SLICE_RTL) tools/synth.tcl $(SLICE_FUNC_SDC) FORCE
+	$(call content_stamp,$(SLICE_RTL) tools/synth.tcl $(SLICE_FUNC_SDC) $(LIB_SLOW) $(SLICE_LIBS),\
+	  BANKS=$(SLICE_BANKS) keep=$(SLICE_KEEP_MIN_SIZE) effort=$(SLICE_EFFORT) aim=$(SLICE_AIM) \
+	  dont_use=$(DONT_USE_CELLS) gate=$(CLOCK_GATE_CELL))
+
+$(SLICE_DIR)/synth/$(SLICE).v: $(SLICE_DIR)/synth/inputs.sha256
+	$(call synth_env,$(SLICE),$(SLICE_RTL),$(SLICE_FUNC_SDC),$(@D),$(SLICE_LIBS),BANKS=$(SLICE_BANKS)) \
+	SYNTH_KEEP_MIN_SIZE=$(SLICE_KEEP_MIN_SIZE) SYNTH_EFFORT=$(SLICE_EFFORT) SYNTH_AIM=$(SLICE_AIM) \
+	$(call synthesize,$(@D)/synth.log)
+	@grep -h -i -E "^ *(cells|registers|area)" $(@D)/results.rpt || true
+
+# Cell counts at 16, 8 and 4 banks, for sizing only; the flow uses SLICE_BANKS.
+count-slice: $(foreach banks,16 8 4,$(SLICE_DIR)/count/banks$(banks)/results.rpt)
+	@for banks in 16 8 4; do echo "BANKS=$$banks"; \
+	  grep -h -i -E "^ *(cells|registers|area)" $(SLICE_DIR)/count/banks$$banks/results.rpt; done
+
+$(SLICE_DIR)/count/banks%/inputs.sha256: $(SLICE_RTL) tools/synth.tcl $(SLICE_FUNC_SDC) FORCE
+	$(call content_stamp,$(SLICE_RTL) tools/synth.tcl $(SLICE_FUNC_SDC),BANKS=$* effort=$(SLICE_EFFORT) aim=$(SLICE_AIM))
+
+$(SLICE_DIR)/count/banks%/results.rpt: $(SLICE_DIR)/count/banks%/inputs.sha256
+	$(call synth_env,$(SLICE),$(SLICE_RTL),$(SLICE_FUNC_SDC),$(@D),$(SLICE_LIBS),BANKS=$*) \
+	SYNTH_KEEP_MIN_SIZE=$(SLICE_KEEP_MIN_SIZE) SYNTH_EFFORT=$(SLICE_EFFORT) SYNTH_AIM=$(SLICE_AIM) \
+	$(call synthesize,$(@D)/synth.log)
+
+$(SLICE_DIR)/floorplan/inputs.sha256: $(SLICE_DIR)/synth/$(SLICE).v flow/slice/floorplan.tcl $(SLICE_LAYOUT_SCRIPTS) FORCE
+	$(call content_stamp,$^,$(SLICE_LEFS) $(SLICE_LIBS) $(CELL_LEFS) $(TAP_CELL) $(SLICE_SIGNAL_LAYERS))
+
+$(SLICE_DIR)/floorplan/$(SLICE).odb: $(SLICE_DIR)/floorplan/inputs.sha256
+	$(call layout_env,$(SLICE),$(@D),$(SLICE_LIBS),$(SLICE_LEFS)) \
+	DONT_USE_CELLS="$(SLICE_LAYOUT_DONT_USE)" \
+	NETLIST=$(SLICE_DIR)/synth/$(SLICE).v SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) \
+	$(call layout,flow/slice/floorplan.tcl,$(@D)/floorplan.log)
+
+$(SLICE_DIR)/floorplan/$(SLICE).def: $(SLICE_DIR)/floorplan/$(SLICE).odb
+
+$(SLICE_DIR)/pdn/inputs.sha256: $(SLICE_DIR)/floorplan/$(SLICE).odb flow/slice/pdn.tcl $(SLICE_LAYOUT_SCRIPTS) FORCE
+	$(call content_stamp,$^)
+
+$(SLICE_DIR)/pdn/$(SLICE).odb: $(SLICE_DIR)/pdn/inputs.sha256
+	$(call layout_env,$(SLICE),$(@D),$(SLICE_LIBS),$(SLICE_LEFS)) \
+	DONT_USE_CELLS="$(SLICE_LAYOUT_DONT_USE)" \
+	INPUT_DB=$(SLICE_DIR)/floorplan/$(SLICE).odb $(call layout,flow/slice/pdn.tcl,$(@D)/pdn.log)
+
+$(SLICE_DIR)/scan/inputs.sha256: $(SLICE_DIR)/pdn/$(SLICE).odb flow/common/scan_swap.tcl $(SLICE_LAYOUT_SCRIPTS) FORCE
+	$(call content_stamp,$^)
+
+$(SLICE_DIR)/scan/$(SLICE).odb: $(SLICE_DIR)/scan/inputs.sha256
+	$(call layout_env,$(SLICE),$(@D),$(SLICE_LIBS),$(SLICE_LEFS)) \
+	DONT_USE_CELLS="$(SLICE_LAYOUT_DONT_USE)" \
+	INPUT_DB=$(SLICE_DIR)/pdn/$(SLICE).odb $(call layout,flow/common/scan_swap.tcl,$(@D)/scan.log)
+
+$(SLICE_DIR)/place/inputs.sha256: $(SLICE_DIR)/scan/$(SLICE).odb flow/slice/place.tcl $(SLICE_FUNC_SDC) \
+                                  $(SLICE_LAYOUT_SCRIPTS) FORCE
+	$(call content_stamp,$^,dont_use=$(SLICE_LAYOUT_DONT_USE))
+
+$(SLICE_DIR)/place/$(SLICE).odb: $(SLICE_DIR)/place/inputs.sha256
+	$(call layout_env,$(SLICE),$(@D),$(SLICE_LIBS),$(SLICE_LEFS)) \
+	DONT_USE_CELLS="$(SLICE_LAYOUT_DONT_USE)" \
+	INPUT_DB=$(SLICE_DIR)/scan/$(SLICE).odb SDC_FILE=$(SLICE_FUNC_SDC) \
+	$(call layout,flow/slice/place.tcl,$(@D)/place.log)
+
+$(SLICE_DIR)/place/$(SLICE).def: $(SLICE_DIR)/place/$(SLICE).odb
+
+# The top's view of the slice: LEF with the top's M6 tracks open, and Liberty
+# at the slow corner.
+$(SLICE_DIR)/abstract/inputs.sha256: $(SLICE_DIR)/place/$(SLICE).odb flow/slice/abstract.tcl $(SLICE_FUNC_SDC) \
+                                     $(SLICE_LAYOUT_SCRIPTS) FORCE
+	$(call content_stamp,$^)
+
+$(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/abstract/inputs.sha256
+	$(call layout_env,$(SLICE),$(@D),$(SLICE_LIBS),$(SLICE_LEFS)) \
+	DONT_USE_CELLS="$(SLICE_LAYOUT_DONT_USE)" \
+	INPUT_DB=$(SLICE_DIR)/place/$(SLICE).odb SDC_FILE=$(SLICE_FUNC_SDC) \
+	$(call layout,flow/slice/abstract.tcl,$(@D)/abstract.log)
+
+$(SLICE_DIR)/abstract/$(SLICE)_slow.lib: $(SLICE_DIR)/abstract/$(SLICE).lef
+
+# The picture and the floorplan check read DEF in OpenROAD itself.
+$(SLICE_DIR)/place/$(SLICE).png: $(SLICE_DIR)/place/$(SLICE).def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SLICE_LEFS)" \
+	DEF_FILE=$< IMAGE=$@ $(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit flow/common/picture.tcl \
+	2>&1 | tee $(@D)/picture.log
+
+SLICE_CHECK = TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SLICE_LEFS)" \
+              SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) $(OPENROAD) -threads $(THREADS) -no_splash -no_init \
+              -exit scripts/check_floorplan.tcl
+
+check-floorplan-slice: $(SLICE_DIR)/floorplan/$(SLICE).def $(SLICE_DIR)/place/$(SLICE).def
+	STAGE=floorplan DEF_FILE=$(word 1,$^) $(SLICE_CHECK) | tee $(SLICE_DIR)/floorplan/check.log
+	STAGE=placed DEF_FILE=$(word 2,$^) $(SLICE_CHECK) | tee $(SLICE_DIR)/place/check.log
+
+# The check must fail on a placed slice with a flipped macro, a port moved to
+# the north edge and the top's M6 blockages removed.
+check-floorplan-bad-slice: $(SLICE_DIR)/place/$(SLICE).def tests/cases/check_floorplan_bad.tcl
+	mkdir -p $(SLICE_DIR)/bad
+	TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SLICE_LEFS)" DEF_FILE=$< \
+	BAD_DEF=$(SLICE_DIR)/bad/$(SLICE).def $(OPENROAD) -threads $(THREADS) -no_splash -no_init \
+	-exit tests/cases/check_floorplan_bad.tcl
+	if STAGE=placed DEF_FILE=$(SLICE_DIR)/bad/$(SLICE).def $(SLICE_CHECK) > $(SLICE_DIR)/bad/check.log 2>&1; then \
+	  cat $(SLICE_DIR)/bad/check.log; echo "check_floorplan passed a bad layout"; exit 1; fi
+	grep "^FAIL columns stand back to back" $(SLICE_DIR)/bad/check.log
+	grep -E "^FAIL [0-9]+ signal ports, 1 off the south edge" $(SLICE_DIR)/bad/check.log
+	grep -E "^FAIL [0-9]+ of [0-9]+ M6 tracks left to the top" $(SLICE_DIR)/bad/check.log
+	@echo "check_floorplan failed on the bad layout, as it must"
+
+# -include flow/top.mk adds the top's stages and may extend CI_TARGETS.
+CI_TARGETS := place-slice abstract-slice check-floorplan-slice check-floorplan-bad-slice picture-slice
+
+-include flow/top.mk
+
+.PHONY: ci
+ci: $(CI_TARGETS)
