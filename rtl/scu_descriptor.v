@@ -1,0 +1,367 @@
+// Row descriptor engine of one slice pair, with its address table and queue.
+module scu_descriptor (
+  input  wire        clk,
+  input  wire        rst_n,
+
+  // ROW EVENTS, LOCAL SLICES 0 AND 1
+  input  wire [1:0]  row_valid,
+  input  wire [7:0]  row_bucket,
+  input  wire [15:0] row_count,
+  output reg  [1:0]  row_credit,
+
+  // DESCRIPTOR HEADS IN THE DRAIN RETIMES
+  output reg  [1:0]  desc_load,
+  output wire [45:0] desc_word,
+  input  wire [1:0]  desc_taken,
+
+  // REGISTER-BUS TABLE ACCESS
+  input  wire        table_start,
+  input  wire        table_write,
+  input  wire [5:0]  table_word,
+  input  wire [27:0] table_wdata,
+  input  wire [3:0]  table_wstrb,
+  output reg         table_done,
+  output reg  [27:0] table_rdata,
+
+  // STREAM OVERFLOW AND DROPPED ROWS
+  input  wire [31:0] overflow_clear,
+  output reg  [31:0] overflow,
+  output reg  [63:0] dropped
+);
+
+  // Every word of a slice's queue ring stands for one of its row credits. A
+  // credit comes back when the word is fetched into the drain retime's head,
+  // which in a sustained stream is within about 20 cycles of the row event,
+  // so two or three of the sixteen are out at a time. The rest take the
+  // burst of partial rows that a flush closes.
+  localparam ROW_CREDITS = 16;
+
+  localparam [2:0] ENGINE_IDLE = 3'd0;
+  localparam [2:0] EVENT_NEXT = 3'd1;
+  localparam [2:0] EVENT_LIMIT = 3'd2;
+  localparam [2:0] EVENT_WRITE = 3'd3;
+  localparam [2:0] TABLE_READ = 3'd4;
+  localparam [2:0] TABLE_FINISH = 3'd5;
+
+  integer j;
+  integer e;
+
+  // EVENT QUEUES
+  reg  [11:0] event_entry [0:1][0:ROW_CREDITS-1];
+  reg  [3:0]  event_write_pointer [0:1];
+  reg  [3:0]  event_read_pointer [0:1];
+  reg  [4:0]  event_fill [0:1];
+  reg  [1:0]  event_pop;
+  wire [1:0]  event_waiting = {event_fill[1] != 5'd0, event_fill[0] != 5'd0};
+
+  always @(posedge clk) begin
+    for (j = 0; j < 2; j = j + 1) begin
+      for (e = 0; e < ROW_CREDITS; e = e + 1) begin
+        if (row_valid[j] && event_write_pointer[j] == e[3:0]) begin
+          event_entry[j][e] <= {row_bucket[4*j+3-:4], row_count[8*j+7-:8]};
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (j = 0; j < 2; j = j + 1) begin
+      if (!rst_n) begin
+        event_write_pointer[j] <= 4'd0;
+        event_read_pointer[j] <= 4'd0;
+        event_fill[j] <= 5'd0;
+      end else begin
+        if (row_valid[j]) begin
+          event_write_pointer[j] <= event_write_pointer[j] + 4'd1;
+        end
+        if (event_pop[j]) begin
+          event_read_pointer[j] <= event_read_pointer[j] + 4'd1;
+        end
+        event_fill[j] <= event_fill[j] + {4'd0, row_valid[j]} - {4'd0, event_pop[j]};
+      end
+    end
+  end
+
+  // ENGINE
+  // An event takes three table cycles in a row: read NEXT, read LIMIT, then
+  // write NEXT + 1. A table access waiting from the register bus is taken
+  // first whenever the engine is free.
+  reg  [2:0]  state;
+  reg  [2:0]  state_next;
+  reg         table_pending;
+  reg         event_turn;
+  reg         event_slice;
+  reg  [3:0]  event_bucket;
+  reg  [7:0]  event_count;
+  reg  [27:0] next_value;
+  reg         ram_ce;
+  reg         ram_we;
+  reg  [5:0]  ram_addr;
+  wire [27:0] ram_rdata;
+
+  wire engine_free = (state == ENGINE_IDLE) || (state == EVENT_WRITE) || (state == TABLE_FINISH);
+  wire take_table = engine_free & table_pending;
+  wire take_event = engine_free & ~table_pending & (|event_waiting);
+  wire chosen_slice = event_waiting[1] & (~event_waiting[0] | event_turn);
+  wire [11:0] chosen_event = event_entry[chosen_slice][event_read_pointer[chosen_slice]];
+
+  always @(*) begin
+    event_pop = 2'd0;
+    if (take_event) begin
+      event_pop[chosen_slice] = 1'b1;
+    end
+  end
+
+  always @(*) begin
+    state_next = state;
+    if (take_table) begin
+      state_next = TABLE_READ;
+    end else if (take_event) begin
+      state_next = EVENT_NEXT;
+    end else if (engine_free) begin
+      state_next = ENGINE_IDLE;
+    end else if (state == EVENT_NEXT) begin
+      state_next = EVENT_LIMIT;
+    end else if (state == EVENT_LIMIT) begin
+      state_next = EVENT_WRITE;
+    end else if (state == TABLE_READ) begin
+      state_next = TABLE_FINISH;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      state <= ENGINE_IDLE;
+      table_pending <= 1'b0;
+      event_turn <= 1'b0;
+      ram_ce <= 1'b0;
+      ram_we <= 1'b0;
+      ram_addr <= 6'd0;
+      table_done <= 1'b0;
+    end else begin
+      state <= state_next;
+      if (table_start) begin
+        table_pending <= 1'b1;
+      end else if (take_table) begin
+        table_pending <= 1'b0;
+      end
+      if (take_event) begin
+        event_turn <= ~chosen_slice;
+      end
+      table_done <= (state == TABLE_FINISH);
+      case (state_next)
+        TABLE_READ: begin
+          ram_ce <= 1'b1;
+          ram_we <= 1'b0;
+          ram_addr <= table_word;
+        end
+        TABLE_FINISH: begin
+          ram_ce <= table_write;
+          ram_we <= table_write;
+        end
+        EVENT_NEXT: begin
+          ram_ce <= 1'b1;
+          ram_we <= 1'b0;
+          ram_addr <= {1'b0, chosen_slice, chosen_event[11:8]};
+        end
+        EVENT_LIMIT: begin
+          ram_addr[5] <= 1'b1;
+        end
+        EVENT_WRITE: begin
+          ram_we <= 1'b1;
+          ram_addr[5] <= 1'b0;
+        end
+        default: begin
+          ram_ce <= 1'b0;
+          ram_we <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (take_event) begin
+      event_slice <= chosen_slice;
+      event_bucket <= chosen_event[11:8];
+      event_count <= chosen_event[7:0];
+    end
+    if (state == EVENT_LIMIT) begin
+      next_value <= ram_rdata;
+    end
+    if (state == TABLE_FINISH) begin
+      table_rdata <= ram_rdata;
+    end
+  end
+
+  // ADDRESS TABLE
+  // In EVENT_WRITE the LIMIT word is on the macro output, so the overflow
+  // compare runs from the macro's read data to its write enable in one cycle.
+  wire        event_write = (state == EVENT_WRITE);
+  wire        limit_reached = (next_value >= ram_rdata);
+  wire [27:0] table_merged;
+
+  assign table_merged[7:0] = table_wstrb[0] ? table_wdata[7:0] : ram_rdata[7:0];
+  assign table_merged[15:8] = table_wstrb[1] ? table_wdata[15:8] : ram_rdata[15:8];
+  assign table_merged[23:16] = table_wstrb[2] ? table_wdata[23:16] : ram_rdata[23:16];
+  assign table_merged[27:24] = table_wstrb[3] ? table_wdata[27:24] : ram_rdata[27:24];
+
+  scu_sram_1p #(
+    .WORDS(64),
+    .BITS (28)
+  ) u_addr_table (
+    .clk  (clk),
+    .ce   (ram_ce),
+    .we   (ram_we & ~(event_write & limit_reached)),
+    .addr (ram_addr),
+    .wdata(event_write ? next_value + 28'd1 : table_merged),
+    .rdata(ram_rdata)
+  );
+
+  // OVERFLOW AND DROPPED COUNTERS
+  wire [4:0] event_stream = {event_slice, event_bucket};
+  wire       event_dropped = event_write & limit_reached;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      overflow <= 32'd0;
+      dropped <= 64'd0;
+    end else begin
+      for (e = 0; e < 32; e = e + 1) begin
+        if (event_dropped && event_stream == e[4:0]) begin
+          overflow[e] <= 1'b1;
+        end else if (overflow_clear[e]) begin
+          overflow[e] <= 1'b0;
+        end
+      end
+      for (j = 0; j < 2; j = j + 1) begin
+        if (event_dropped && event_slice == j[0]) begin
+          dropped[32*j+31-:32] <= dropped[32*j+31-:32] + 32'd1;
+        end
+      end
+    end
+  end
+
+  // DESCRIPTOR QUEUE WRITE
+  // Word layout: address 45:18, bucket 17:14, count 13:6, overflow 5.
+  reg         queue_wen;
+  reg  [4:0]  queue_waddr;
+  reg  [45:0] queue_wdata;
+  reg  [3:0]  queue_write_pointer [0:1];
+  reg  [3:0]  queue_read_pointer [0:1];
+  reg  [4:0]  queue_fill [0:1];
+  reg  [1:0]  queue_push;
+  reg  [1:0]  fetch;
+
+  always @(*) begin
+    queue_push = 2'd0;
+    if (event_write) begin
+      queue_push[event_slice] = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      queue_wen <= 1'b0;
+    end else begin
+      queue_wen <= event_write;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (event_write) begin
+      queue_waddr <= {event_slice, queue_write_pointer[event_slice]};
+      queue_wdata <= {next_value, event_bucket, event_count, limit_reached, 5'd0};
+    end
+  end
+
+  // DESCRIPTOR PREFETCH
+  // A slice's head slot is taken from the fetch until the drain retime
+  // reports the head used. A credit goes back as soon as the word is read.
+  reg  [1:0] slot_busy;
+  reg        fetch_turn;
+  reg        queue_ren;
+  reg  [4:0] queue_raddr;
+  reg        fetch_slice;
+
+  wire [1:0] fetch_ready;
+
+  assign fetch_ready[0] = (queue_fill[0] != 5'd0) & (~slot_busy[0] | desc_taken[0]);
+  assign fetch_ready[1] = (queue_fill[1] != 5'd0) & (~slot_busy[1] | desc_taken[1]);
+
+  wire fetch_slice_next = fetch_ready[1] & (~fetch_ready[0] | fetch_turn);
+
+  always @(*) begin
+    fetch = 2'd0;
+    if (|fetch_ready) begin
+      fetch[fetch_slice_next] = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy <= 2'd0;
+      fetch_turn <= 1'b0;
+      queue_ren <= 1'b0;
+      desc_load <= 2'd0;
+      row_credit <= 2'd0;
+      for (j = 0; j < 2; j = j + 1) begin
+        queue_write_pointer[j] <= 4'd0;
+        queue_read_pointer[j] <= 4'd0;
+        queue_fill[j] <= 5'd0;
+      end
+    end else begin
+      slot_busy <= (slot_busy & ~desc_taken) | fetch;
+      if (|fetch_ready) begin
+        fetch_turn <= ~fetch_slice_next;
+      end
+      queue_ren <= |fetch;
+      desc_load <= queue_ren ? {fetch_slice, ~fetch_slice} : 2'd0;
+      row_credit <= fetch;
+      for (j = 0; j < 2; j = j + 1) begin
+        if (queue_push[j]) begin
+          queue_write_pointer[j] <= queue_write_pointer[j] + 4'd1;
+        end
+        if (fetch[j]) begin
+          queue_read_pointer[j] <= queue_read_pointer[j] + 4'd1;
+        end
+        queue_fill[j] <= queue_fill[j] + {4'd0, queue_push[j]} - {4'd0, fetch[j]};
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (|fetch) begin
+      fetch_slice <= fetch_slice_next;
+      queue_raddr <= {fetch_slice_next, queue_read_pointer[fetch_slice_next]};
+    end
+  end
+
+  scu_sram_2p #(
+    .WORDS(32),
+    .BITS (46)
+  ) u_desc_queue (
+    .wclk (clk),
+    .wen  (queue_wen),
+    .waddr(queue_waddr),
+    .wdata(queue_wdata),
+    .rclk (clk),
+    .ren  (queue_ren),
+    .raddr(queue_raddr),
+    .rdata(desc_word)
+  );
+
+  // ASSERTIONS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (j = 0; j < 2; j = j + 1) begin
+        assert (event_fill[j] <= ROW_CREDITS);
+        assert (!(row_valid[j] && event_fill[j] == ROW_CREDITS));
+        assert (queue_fill[j] <= ROW_CREDITS);
+        assert (!(queue_push[j] && queue_fill[j] == ROW_CREDITS));
+        assert (!(desc_taken[j] && !slot_busy[j]));
+      end
+      assert (!(table_start && (table_pending || state == TABLE_READ || state == TABLE_FINISH)));
+    end
+  end
+
+endmodule

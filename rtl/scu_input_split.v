@@ -1,0 +1,201 @@
+// West-edge read-stream registers, in_ credits and the pass state machine.
+module scu_input_split (
+  input  wire          clk,
+  input  wire          rst_n,
+  input  wire          scan_en,
+
+  // READ STREAM
+  input  wire          mem_rd_valid,
+  output reg           mem_rd_ready,
+  input  wire [4095:0] mem_rd_data,
+  input  wire [63:0]   mem_rd_mask,
+  input  wire          mem_rd_last,
+
+  // PASS CONTROL
+  input  wire [3:0]    slice_enable,
+  input  wire          start,
+  input  wire          flush,
+  output wire          running,
+  output wire          flushing,
+  output reg           flush_pending,
+
+  // SLICE SIDE
+  input  wire [3:0]    in_credit,
+  input  wire [3:0]    stat_flushed,
+  output reg  [3:0]    beat_valid,
+  output wire [4095:0] beat_data,
+  output wire [63:0]   beat_mask,
+  output wire [3:0]    beat_last
+);
+
+  // From an accept to the next accept on the same in_ credit takes 7 cycles
+  // for slices 0 and 2: the west register, slice stages 0 to 3, the pop
+  // into stage 4 with its in_credit flop, and the ready flop here. The
+  // mid-spine stage makes it 8, so ten credits leave two to spare.
+  localparam BEAT_QUEUE_DEPTH = 10;
+
+  localparam [1:0] IDLE = 2'd0;
+  localparam [1:0] RUNNING = 2'd1;
+  localparam [1:0] FLUSHING = 2'd2;
+
+  // PASS STATE
+  reg  [1:0] state;
+  reg  [1:0] state_next;
+  reg        flush_pending_next;
+  reg        inject;
+  reg  [3:0] flushed_seen;
+
+  wire accept = mem_rd_valid & mem_rd_ready;
+  wire accept_last = accept & mem_rd_last;
+  wire load = accept | inject;
+  wire [3:0] take = {4{load}} & slice_enable;
+  wire all_flushed = &(flushed_seen | stat_flushed | ~slice_enable);
+
+  assign running = (state == RUNNING);
+  assign flushing = (state == FLUSHING);
+
+  always @(*) begin
+    state_next = state;
+    flush_pending_next = flush_pending;
+    case (state)
+      IDLE: begin
+        if (start) begin
+          state_next = RUNNING;
+        end
+      end
+      RUNNING: begin
+        if (accept_last || inject) begin
+          state_next = FLUSHING;
+          flush_pending_next = 1'b0;
+        end else if (flush) begin
+          flush_pending_next = 1'b1;
+        end
+      end
+      FLUSHING: begin
+        if (all_flushed) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      flush_pending <= 1'b0;
+      flushed_seen <= 4'd0;
+    end else begin
+      state <= state_next;
+      flush_pending <= flush_pending_next;
+      if (state == IDLE) begin
+        flushed_seen <= 4'd0;
+      end else begin
+        flushed_seen <= flushed_seen | stat_flushed;
+      end
+    end
+  end
+
+  // IN_ CREDITS
+  reg  [3:0] credit_count [0:3];
+  reg  [3:0] credit_one;
+  reg  [3:0] credit_two;
+  reg  [3:0] credit_ok_next;
+  reg  [3:0] credit_count_next [0:3];
+
+  integer s;
+
+  always @(*) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      credit_count_next[s] = credit_count[s] - {3'd0, take[s]} + {3'd0, in_credit[s]};
+      credit_ok_next[s] = in_credit[s] | (take[s] ? credit_two[s] : credit_one[s]) | ~slice_enable[s];
+    end
+  end
+
+  always @(posedge clk) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      if (!rst_n) begin
+        credit_count[s] <= BEAT_QUEUE_DEPTH[3:0];
+        credit_one[s] <= 1'b1;
+        credit_two[s] <= 1'b1;
+      end else begin
+        credit_count[s] <= credit_count_next[s];
+        credit_one[s] <= (credit_count_next[s] >= 4'd1);
+        credit_two[s] <= (credit_count_next[s] >= 4'd2);
+      end
+    end
+  end
+
+  // READY AND FLUSH INJECTION
+  // Both are flops, so each is decided for the next edge from the credits
+  // left after this edge.
+  wire credits_ok = &credit_ok_next;
+  wire ready_next = running & (state_next == RUNNING) & ~flush_pending_next & (|slice_enable) & credits_ok;
+  wire inject_next = running & (state_next == RUNNING) & flush_pending_next & credits_ok;
+  reg  [3:0] quarter_open;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      mem_rd_ready <= 1'b0;
+      inject <= 1'b0;
+      quarter_open <= 4'd0;
+      beat_valid <= 4'd0;
+    end else begin
+      mem_rd_ready <= ready_next;
+      inject <= inject_next;
+      quarter_open <= slice_enable & {4{ready_next | inject_next}};
+      beat_valid <= take;
+    end
+  end
+
+  // WEST-EDGE QUARTERS
+  // A quarter's clock runs only while it may load, so a disabled slice's
+  // quarter never toggles.
+  genvar q;
+
+  generate
+    for (q = 0; q < 4; q = q + 1) begin : g_quarter
+      wire        quarter_clock;
+      reg  [1023:0] data_q;
+      reg  [15:0]   mask_q;
+      reg           last_q;
+
+      scu_clock_gate u_gate (
+        .clk_in     (clk),
+        .enable     (quarter_open[q] | ~rst_n),
+        .test_enable(scan_en),
+        .clk_out    (quarter_clock)
+      );
+
+      always @(posedge quarter_clock) begin
+        data_q <= mem_rd_data[1024*q+1023:1024*q];
+        if (!rst_n) begin
+          mask_q <= 16'd0;
+          last_q <= 1'b0;
+        end else begin
+          mask_q <= inject ? 16'd0 : mem_rd_mask[16*q+15:16*q];
+          last_q <= inject | mem_rd_last;
+        end
+      end
+
+      assign beat_data[1024*q+1023:1024*q] = data_q;
+      assign beat_mask[16*q+15:16*q] = mask_q;
+      assign beat_last[q] = last_q;
+    end
+  endgenerate
+
+  // ASSERTIONS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (s = 0; s < 4; s = s + 1) begin
+        assert (credit_count[s] <= BEAT_QUEUE_DEPTH);
+        assert (!take[s] || credit_count[s] != 4'd0);
+        assert (!in_credit[s] || credit_count[s] != BEAT_QUEUE_DEPTH[3:0] || take[s]);
+      end
+      assert (!(accept && inject));
+    end
+  end
+
+endmodule
