@@ -172,8 +172,8 @@ module scu_beat_queue (
       data_count <= data_count + {3'd0, data_write} - {3'd0, pop};
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(data_write && !pop && data_count == BEAT_QUEUE_DEPTH[3:0]));
-  assert property (@(posedge clk) disable iff (reset) !(push && occupancy == BEAT_QUEUE_DEPTH[3:0]));
-  assert property (@(posedge clk) disable iff (reset) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(data_write && !pop && data_count == BEAT_QUEUE_DEPTH[3:0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && occupancy == BEAT_QUEUE_DEPTH[3:0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && !head_valid));
 
 endmodule

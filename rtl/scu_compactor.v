@@ -10,6 +10,7 @@ module scu_compactor (
   input  wire [63:0]   fill_digit,
   input  wire [63:0]   fill_rank,
   input  wire [111:0]  fill_base,
+  input  wire [63:0]   fill_bank_base,
   input  wire [15:0]   fill_buffer,
   input  wire          fill_marker,
 
@@ -30,13 +31,15 @@ module scu_compactor (
   integer     lane;
 
   // POSITION AND ADDRESS
-  // Positions from 128 up spill into the other buffer of the bucket.
+  // Positions from 128 up spill into the other buffer of the bucket. The bank
+  // adds the rank to the bank of the base, which stage 4 registers per bucket,
+  // so that it takes one short adder after the bucket select.
   always @(*) begin
     for (lane = 0; lane < 16; lane = lane + 1) begin
       digit = fill_digit[4*lane +: 4];
       position[8*lane +: 8] = {1'b0, fill_base[7*digit +: 7]} + {4'b0000, fill_rank[4*lane +: 4]};
       unit[lane] = fill_buffer[digit] ^ position[8*lane+7];
-      bank[4*lane +: 4] = position[8*lane +: 4] + digit;
+      bank[4*lane +: 4] = fill_bank_base[4*digit +: 4] + fill_rank[4*lane +: 4];
       word[7*lane +: 7] = {digit, position[8*lane+4 +: 3]};
     end
   end

@@ -19,11 +19,17 @@ module scu_crossbar #(
   input  wire [111:0]  compact_word,
   input  wire          compact_marker,
 
-  input  wire          guard_active_next,
-  input  wire [4:0]    guard_index_next,   // bucket and buffer of the row being drained
-  input  wire [3:0]    guard_words_next,   // words of that row, 1 to 8
-  input  wire [2:0]    guard_word_next,    // next word to be read
-  input  wire [PHASE_BITS-1:0] guard_phase_next,
+  input  wire          guard_active,
+  input  wire [4:0]    guard_index,        // bucket and buffer of the row being drained
+  input  wire [3:0]    guard_words,        // words of that row, 1 to 8
+  input  wire [2:0]    guard_word,         // next word to be read
+  input  wire [PHASE_BITS-1:0] guard_phase,
+  input  wire          issue_active,       // the same after a read this cycle
+  input  wire [4:0]    issue_index,
+  input  wire [3:0]    issue_words,
+  input  wire [2:0]    issue_word,
+  input  wire [PHASE_BITS-1:0] issue_phase,
+  input  wire          read_issue,
 
   output wire          xbar_return,
   output reg           marker_done,
@@ -46,7 +52,8 @@ module scu_crossbar #(
   reg  [15:0]           queue_lanes [0:XBAR_QUEUE_DEPTH-1];
   reg  [1:0]            data_pointer;
   reg  [1:0]            write_pointer;
-  reg  [1:0]            read_pointer;
+  reg  [63:0]           head_select;       // one-hot head slot, one copy per lane
+  reg  [3:0]            second_select;     // one-hot slot behind the head
   reg  [2:0]            occupancy;
   reg  [2:0]            occupancy_next;
   reg                   head_valid;
@@ -59,24 +66,34 @@ module scu_crossbar #(
   reg  [ENTRY_BITS-1:0] head_entry;        // registered copy of the head's addresses
   reg  [ENTRY_BITS-1:0] head_entry_next;
   reg  [15:0]           pending_next;
-  reg  [15:0]           blocked_next;
+  reg  [15:0]           stay_blocked_next;
+  reg  [15:0]           read_blocked_next;
   reg  [ENTRY_BITS-1:0] incoming_entry;
+  reg  [ENTRY_BITS-1:0] second_entry;
+  reg  [15:0]           second_lanes;
   reg  [15:0]           incoming_lanes;
   reg                   head_load;
-  reg  [15:0]           incoming_match;
-  reg  [15:0]           current_match;
-  reg  [6:0]            incoming_word;
+  reg  [15:0]           second_stay;
+  reg  [15:0]           second_read;
+  reg  [15:0]           push_stay;
+  reg  [15:0]           push_read;
+  reg  [15:0]           current_stay;
+  reg  [15:0]           current_read;
+  reg  [6:0]            second_word;
+  reg  [6:0]            push_word;
   reg  [6:0]            current_word;
-  reg  [PHASE_BITS-1:0] incoming_phase;
+  reg  [PHASE_BITS-1:0] second_phase;
+  reg  [PHASE_BITS-1:0] push_phase;
   reg  [PHASE_BITS-1:0] current_phase;
-  wire [ENTRY_BITS-1:0] second_entry;
-  wire [15:0]           second_lanes;
   wire [63:0]           head_bank;
   wire [15:0]           head_buffer;
   wire [111:0]          head_word;
   reg  [1023:0]         head_data;
   wire                  head_marker;
 
+  reg  [15:0]           stay_blocked;      // lanes held if the drain did not read
+  reg  [15:0]           read_blocked;      // lanes held if it did
+  reg                   read_issued;
   reg  [15:0]           blocked;           // lane targets an unread word of the row being drained
   reg  [15:0]           eligible;
   reg  [15:0]           request [0:BANKS-1];
@@ -120,49 +137,84 @@ module scu_crossbar #(
     end
   endgenerate
 
-  assign second_entry = queue_entry[read_pointer + 2'd1];
-  assign second_lanes = queue_lanes[read_pointer + 2'd1];
   assign head_bank    = head_entry[63:0];
   assign head_buffer  = head_entry[79:64];
   assign head_word    = head_entry[191:80];
   assign head_marker  = head_entry[192];
 
+  // HEAD AND SECOND SELECT
+  // The slots are picked by one-hot registers, and the head data select has
+  // its own copy per lane, to keep its fanout short.
   always @(*) begin
     head_data = 1024'b0;
+    second_entry = {ENTRY_BITS{1'b0}};
+    second_lanes = 16'b0;
     for (slot = 0; slot < XBAR_QUEUE_DEPTH; slot = slot + 1) begin
-      if (read_pointer == slot[1:0])
-        head_data = head_data | queue_data[slot];
+      for (lane = 0; lane < 16; lane = lane + 1) begin
+        if (head_select[4*lane + slot])
+          head_data[64*lane +: 64] = head_data[64*lane +: 64] | queue_data[slot][64*lane +: 64];
+      end
+      if (second_select[slot]) begin
+        second_entry = second_entry | queue_entry[slot];
+        second_lanes = second_lanes | queue_lanes[slot];
+      end
     end
   end
 
   // WRITE GUARD
   // A lane waits while its word of the buffer being drained is still unread.
-  // The guard is registered one cycle ahead from the next head and the next
-  // read position of the drain.
+  // Its match is registered one cycle ahead, for the next head and for both
+  // outcomes of this cycle's drain read, and the registered read_issue picks
+  // one. The two matches read drain registers only.
   always @(*) begin
+    blocked = read_issued ? read_blocked : stay_blocked;
     for (lane = 0; lane < 16; lane = lane + 1)
       eligible[lane] = pending[lane] & !blocked[lane];
   end
 
-  // Both the staying and the incoming head are matched, and the pop picks one.
+  function automatic guard_match(input [6:0] word, input buffer, input [PHASE_BITS-1:0] phase,
+                                 input active, input [4:0] index, input [3:0] words,
+                                 input [2:0] next_word, input [PHASE_BITS-1:0] next_phase);
+    guard_match = active
+                & (word[6:3] == index[4:1])
+                & (buffer == index[0])
+                & ({1'b0, word[2:0]} < words)
+                & ({word[2:0], phase} >= {next_word, next_phase});
+  endfunction
+
+  // The staying head, the entry behind it and the compactor's entry are all
+  // matched, and the pop and the occupancy pick one.
   always @(*) begin
     for (lane = 0; lane < 16; lane = lane + 1) begin
-      incoming_word = incoming_entry[80 + 7*lane +: 7];
+      second_word = second_entry[80 + 7*lane +: 7];
+      push_word = push_entry[80 + 7*lane +: 7];
       current_word = head_entry[80 + 7*lane +: 7];
-      incoming_phase = PHASE_BITS'({4'b0000, incoming_entry[4*lane +: 4]} >> BANK_BITS);
+      second_phase = PHASE_BITS'({4'b0000, second_entry[4*lane +: 4]} >> BANK_BITS);
+      push_phase = PHASE_BITS'({4'b0000, push_entry[4*lane +: 4]} >> BANK_BITS);
       current_phase = PHASE_BITS'({4'b0000, head_entry[4*lane +: 4]} >> BANK_BITS);
-      incoming_match[lane] = guard_active_next
-                           & (incoming_word[6:3] == guard_index_next[4:1])
-                           & (incoming_entry[64 + lane] == guard_index_next[0])
-                           & ({1'b0, incoming_word[2:0]} < guard_words_next)
-                           & ({incoming_word[2:0], incoming_phase} >= {guard_word_next, guard_phase_next});
-      current_match[lane] = guard_active_next
-                          & (current_word[6:3] == guard_index_next[4:1])
-                          & (head_entry[64 + lane] == guard_index_next[0])
-                          & ({1'b0, current_word[2:0]} < guard_words_next)
-                          & ({current_word[2:0], current_phase} >= {guard_word_next, guard_phase_next});
+      second_stay[lane] = guard_match(second_word, second_entry[64 + lane], second_phase,
+                                      guard_active, guard_index, guard_words, guard_word, guard_phase);
+      second_read[lane] = guard_match(second_word, second_entry[64 + lane], second_phase,
+                                      issue_active, issue_index, issue_words, issue_word, issue_phase);
+      push_stay[lane] = guard_match(push_word, push_entry[64 + lane], push_phase,
+                                    guard_active, guard_index, guard_words, guard_word, guard_phase);
+      push_read[lane] = guard_match(push_word, push_entry[64 + lane], push_phase,
+                                    issue_active, issue_index, issue_words, issue_word, issue_phase);
+      current_stay[lane] = guard_match(current_word, head_entry[64 + lane], current_phase,
+                                       guard_active, guard_index, guard_words, guard_word, guard_phase);
+      current_read[lane] = guard_match(current_word, head_entry[64 + lane], current_phase,
+                                       issue_active, issue_index, issue_words, issue_word, issue_phase);
     end
-    blocked_next = head_load ? incoming_match : current_match;
+    if (!head_load) begin
+      stay_blocked_next = current_stay;
+      read_blocked_next = current_read;
+    end else if (more_than_one) begin
+      stay_blocked_next = second_stay;
+      read_blocked_next = second_read;
+    end else begin
+      stay_blocked_next = push_stay;
+      read_blocked_next = push_read;
+    end
   end
 
   // BANK GRANTS
@@ -226,7 +278,8 @@ module scu_crossbar #(
     if (reset) begin
       data_pointer  <= 2'd0;
       write_pointer <= 2'd0;
-      read_pointer  <= 2'd0;
+      head_select   <= {16{4'b0001}};
+      second_select <= 4'b0010;
       occupancy     <= 3'd0;
       head_valid    <= 1'b0;
       more_than_one <= 1'b0;
@@ -236,8 +289,10 @@ module scu_crossbar #(
         data_pointer <= data_pointer + 2'd1;
       if (compact_valid)
         write_pointer <= write_pointer + 2'd1;
-      if (pop)
-        read_pointer <= read_pointer + 2'd1;
+      if (pop) begin
+        head_select   <= {16{second_select}};
+        second_select <= {second_select[2:0], second_select[3]};
+      end
       occupancy     <= occupancy_next;
       head_valid    <= occupancy_next != 3'd0;
       more_than_one <= occupancy_next > 3'd1;
@@ -248,7 +303,7 @@ module scu_crossbar #(
   // The next head takes its lanes from the queue, or straight from the
   // compactor when the queue runs empty.
   always @(*) begin
-    if (head_valid && more_than_one) begin
+    if (more_than_one) begin
       incoming_entry = second_entry;
       incoming_lanes = second_lanes;
     end else begin
@@ -266,10 +321,15 @@ module scu_crossbar #(
   end
 
   always @(posedge clk_root) begin
-    if (reset)
-      blocked <= 16'b0;
-    else
-      blocked <= blocked_next;
+    if (reset) begin
+      stay_blocked <= 16'b0;
+      read_blocked <= 16'b0;
+      read_issued  <= 1'b0;
+    end else begin
+      stay_blocked <= stay_blocked_next;
+      read_blocked <= read_blocked_next;
+      read_issued  <= read_issue;
+    end
   end
 
   // STAGE 7 REGISTERS
@@ -312,8 +372,8 @@ module scu_crossbar #(
       data_count <= data_count + {2'd0, data_write} - {2'd0, pop};
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(data_write && data_count == XBAR_QUEUE_DEPTH[2:0]));
-  assert property (@(posedge clk) disable iff (reset) pop == (head_valid && remaining == 16'b0));
-  assert property (@(posedge clk) disable iff (reset) !(compact_valid && occupancy == XBAR_QUEUE_DEPTH[2:0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(data_write && data_count == XBAR_QUEUE_DEPTH[2:0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) pop == (head_valid && remaining == 16'b0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(compact_valid && occupancy == XBAR_QUEUE_DEPTH[2:0]));
 
 endmodule

@@ -26,11 +26,16 @@ module scu_drain #(
   output wire [3:0]    drain_start_bucket,
   output wire          drain_start_buffer,
 
-  output reg                   guard_active_next,
-  output reg  [4:0]            guard_index_next,
-  output reg  [3:0]            guard_words_next,
-  output reg  [2:0]            guard_word_next,
-  output reg  [PHASE_BITS-1:0] guard_phase_next,
+  output reg                   guard_active,
+  output wire [4:0]            guard_index,
+  output reg  [3:0]            guard_words,
+  output reg  [2:0]            guard_word,          // next word to read
+  output reg  [PHASE_BITS-1:0] guard_phase,
+  output reg                   issue_active,
+  output reg  [4:0]            issue_index,
+  output reg  [3:0]            issue_words,
+  output reg  [2:0]            issue_word,
+  output reg  [PHASE_BITS-1:0] issue_phase,
 
   output reg                   read_issue,
   output reg                   read_buffer,
@@ -97,15 +102,12 @@ module scu_drain #(
   reg  [5:0]   next_set;
   reg          next_ready;
   reg          current_valid;
-  reg          guard_active;
-  reg  [3:0]   guard_words;
-  reg  [2:0]   guard_word;          // next word to read
-  reg  [PHASE_BITS-1:0] guard_phase;
   reg  [4:0]   current_index;
   reg  [7:0]   current_count;
   reg          start_next;
   reg          issue_current;
   reg  [7:0]   read_count;
+  reg  [4:0]   read_index;
   reg  [3:0]   read_words;
   reg          last_phase;
   reg          last_read;
@@ -308,17 +310,20 @@ module scu_drain #(
     read_issue = issue_current | start_next;
     drain_start = start_next;
 
-    if (issue_current) begin
+    // The read position is chosen by the registered current_valid, not by the
+    // issue decision, so that it does not wait for the out credit.
+    if (current_valid) begin
       read_count   = current_count;
-      read_buffer  = current_index[0];
+      read_index   = current_index;
       read_address = {current_index[4:1], guard_word};
       read_phase   = guard_phase;
     end else begin
       read_count   = next_count;
-      read_buffer  = next_index[0];
+      read_index   = next_index;
       read_address = {next_index[4:1], 3'd0};
       read_phase   = {PHASE_BITS{1'b0}};
     end
+    read_buffer = read_index[0];
 
     read_words = read_count[7:4] + {3'd0, |read_count[3:0]};
     last_phase = read_phase == PHASE_BITS'(DEPTH - 1);
@@ -362,25 +367,18 @@ module scu_drain #(
     end
   end
 
-  // The crossbar registers its lanes' match against the row being drained, so
-  // it takes the next state of that row.
+  // WRITE GUARD STATE
+  // The crossbar matches its lanes against both the row position after a read
+  // and the one without, from registers only, and picks with the registered
+  // read_issue. This keeps the out credit off the long way to the crossbar.
+  assign guard_index = current_index;
+
   always @(*) begin
-    guard_active_next = guard_active;
-    guard_index_next = current_index;
-    guard_words_next = guard_words;
-    guard_word_next = guard_word;
-    guard_phase_next = guard_phase;
-    if (reset)
-      guard_active_next = 1'b0;
-    else if (read_issue)
-      guard_active_next = !last_read;
-    if (start_next)
-      guard_index_next = next_index;
-    if (read_issue) begin
-      guard_words_next = read_words;
-      guard_word_next = advance_word;
-      guard_phase_next = advance_phase;
-    end
+    issue_active = !last_read;
+    issue_index  = read_index;
+    issue_words  = read_words;
+    issue_word   = advance_word;
+    issue_phase  = advance_phase;
   end
 
   // OUT CREDITS
@@ -494,10 +492,10 @@ module scu_drain #(
   assign busy = rows_busy | row_valid | row_credit_q | out_credit_q | (set_written != set_allocate);
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) candidate == (pending & match_head));
-  assert property (@(posedge clk) disable iff (reset) !(serial_go && queue_occupancy == ROW_QUEUE_DEPTH[5:0]));
-  assert property (@(posedge clk) disable iff (reset) (close_hit & pending) == 32'b0);
-  assert property (@(posedge clk) disable iff (reset) !(out_credit_q && !credit_take && out_credits == OUT_CREDITS[2:0]));
-  assert property (@(posedge clk) disable iff (reset) !(row_credit_q && !serial_go && row_credits == ROW_CREDITS[4:0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) candidate == (pending & match_head));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(serial_go && queue_occupancy == ROW_QUEUE_DEPTH[5:0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (close_hit & pending) == 32'b0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(out_credit_q && !credit_take && out_credits == OUT_CREDITS[2:0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(row_credit_q && !serial_go && row_credits == ROW_CREDITS[4:0]));
 
 endmodule

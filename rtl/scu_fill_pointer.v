@@ -27,6 +27,7 @@ module scu_fill_pointer (
   output reg  [63:0]   fill_digit,
   output reg  [63:0]   fill_rank,
   output reg  [111:0]  fill_base,
+  output reg  [63:0]   fill_bank_base,     // bank of each bucket's base position
   output reg  [15:0]   fill_buffer,
   output reg           fill_marker,
   output reg           compactor_gate_enable,
@@ -66,6 +67,7 @@ module scu_fill_pointer (
   reg  [15:0]  full_next;
   reg  [15:0]  flush_next;
   reg  [111:0] base;
+  reg  [63:0]  bank_base;
   reg  [15:0]  buffer;
   reg  [2:0]   credits_next;
 
@@ -105,6 +107,7 @@ module scu_fill_pointer (
   always @(*) begin
     for (bucket = 0; bucket < 16; bucket = bucket + 1) begin
       base[7*bucket +: 7] = filling[bucket] ? pointer[7*bucket +: 7] : 7'd0;
+      bank_base[4*bucket +: 4] = base[7*bucket +: 4] + 4'(bucket);
       buffer[bucket] = filling[bucket] ? current[bucket] : !free[2*bucket];
 
       filling_next[bucket] = filling[bucket];
@@ -224,12 +227,13 @@ module scu_fill_pointer (
   );
 
   always @(posedge stage_clk) begin
-    fill_survive <= head_survive;
-    fill_digit   <= head_digit;
-    fill_rank    <= head_rank;
-    fill_base    <= base;
-    fill_buffer  <= buffer;
-    fill_marker  <= (|full_next) | (|flush_next);
+    fill_survive   <= head_survive;
+    fill_digit     <= head_digit;
+    fill_rank      <= head_rank;
+    fill_base      <= base;
+    fill_bank_base <= bank_base;
+    fill_buffer    <= buffer;
+    fill_marker    <= (|full_next) | (|flush_next);
   end
 
   // STATUS
@@ -252,21 +256,21 @@ module scu_fill_pointer (
   generate
     genvar bucket_index;
     for (bucket_index = 0; bucket_index < 16; bucket_index = bucket_index + 1) begin : g_row_end_check
-      assert property (@(posedge clk) disable iff (reset)
+      assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !head_valid || !filling[bucket_index]
         || (reach[bucket_index] == sum[8*bucket_index+7]
             && over[bucket_index] == (sum[8*bucket_index+7] && sum[8*bucket_index +: 7] != 7'd0)));
     end
   endgenerate
 
-  assert property (@(posedge clk) disable iff (reset) !(pop && (take & ~free) != 32'b0));
-  assert property (@(posedge clk) disable iff (reset) !(drain_start && free[{drain_start_bucket, drain_start_buffer}]));
-  assert property (@(posedge clk) disable iff (reset) !(xbar_return && credits == XBAR_QUEUE_DEPTH[2:0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && (take & ~free) != 32'b0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(drain_start && free[{drain_start_bucket, drain_start_buffer}]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(xbar_return && credits == XBAR_QUEUE_DEPTH[2:0]));
 
   generate
     genvar index;
     for (index = 0; index < 16; index = index + 1) begin : g_check
-      assert property (@(posedge clk) disable iff (reset) !(filling[index] && free[2*index + current[index]]));
+      assert property (@(posedge clk) disable iff (reset !== 1'b0) !(filling[index] && free[2*index + current[index]]));
     end
   endgenerate
 

@@ -28,6 +28,27 @@ module scu_predicate (
   reg  [31:0] key;
   integer     lane;
 
+  // RANGE COMPARE
+  // Unsigned a >= b as a tree of bit-pair merges. Written as a chain, the
+  // 32-bit compare was built as a ripple and missed the cycle.
+  function automatic at_least(input [31:0] a, input [31:0] b);
+    reg [31:0] greater;
+    reg [31:0] equal;
+    integer    width;
+    integer    bit_index;
+    begin
+      greater = a & ~b;
+      equal = ~(a ^ b);
+      for (width = 16; width >= 1; width = width / 2) begin
+        for (bit_index = 0; bit_index < width; bit_index = bit_index + 1) begin
+          greater[bit_index] = greater[2*bit_index+1] | (equal[2*bit_index+1] & greater[2*bit_index]);
+          equal[bit_index] = equal[2*bit_index+1] & equal[2*bit_index];
+        end
+      end
+      at_least = greater[0] | equal[0];
+    end
+  endfunction
+
   // RANGE AND DIGIT
   // Key bits above 31 read as zero, so offsets 29 to 31 give short digits.
   always @(*) begin
@@ -35,7 +56,7 @@ module scu_predicate (
     digit = 64'b0;
     for (lane = 0; lane < 16; lane = lane + 1) begin
       key = beat_data[64*lane +: 32];
-      survive[lane] = beat_mask[lane] & slice_enable & (key >= key_lo) & (key <= key_hi);
+      survive[lane] = beat_mask[lane] & slice_enable & at_least(key, key_lo) & at_least(key_hi, key);
       digit[4*lane +: 4] = 4'({4'b0000, key} >> digit_offset);
     end
   end

@@ -123,7 +123,7 @@ module scu_row_buffer #(
         );
 
         // CHECKS
-        assert property (@(posedge clk) disable iff (reset)
+        assert property (@(posedge clk) disable iff (reset !== 1'b0)
           !(write_enable[macro] && read_enable[macro] && write_address == read_address_q));
       end
 

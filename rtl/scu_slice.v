@@ -98,6 +98,7 @@ module scu_slice #(
   wire [63:0]   fill_digit;
   wire [63:0]   fill_rank;
   wire [111:0]  fill_base;
+  wire [63:0]   fill_bank_base;
   wire [15:0]   fill_buffer;
   wire          fill_marker;
   wire          compactor_gate_enable;
@@ -133,11 +134,16 @@ module scu_slice #(
   wire          drain_start;
   wire [3:0]    drain_start_bucket;
   wire          drain_start_buffer;
-  wire          guard_active_next;
-  wire [4:0]    guard_index_next;
-  wire [3:0]    guard_words_next;
-  wire [2:0]    guard_word_next;
-  wire [PHASE_BITS-1:0] guard_phase_next;
+  wire          guard_active;
+  wire [4:0]    guard_index;
+  wire [3:0]    guard_words;
+  wire [2:0]    guard_word;
+  wire [PHASE_BITS-1:0] guard_phase;
+  wire          issue_active;
+  wire [4:0]    issue_index;
+  wire [3:0]    issue_words;
+  wire [2:0]    issue_word;
+  wire [PHASE_BITS-1:0] issue_phase;
   wire          read_issue;
   wire          read_buffer;
   wire [PHASE_BITS-1:0] read_phase;
@@ -272,6 +278,7 @@ module scu_slice #(
     .fill_digit            (fill_digit),
     .fill_rank             (fill_rank),
     .fill_base             (fill_base),
+    .fill_bank_base        (fill_bank_base),
     .fill_buffer           (fill_buffer),
     .fill_marker           (fill_marker),
     .compactor_gate_enable (compactor_gate_enable),
@@ -296,6 +303,7 @@ module scu_slice #(
     .fill_digit         (fill_digit),
     .fill_rank          (fill_rank),
     .fill_base          (fill_base),
+    .fill_bank_base     (fill_bank_base),
     .fill_buffer        (fill_buffer),
     .fill_marker        (fill_marker),
     .compact_valid      (compact_valid),
@@ -322,11 +330,17 @@ module scu_slice #(
     .compact_buffer     (compact_buffer),
     .compact_word       (compact_word),
     .compact_marker     (compact_marker),
-    .guard_active_next  (guard_active_next),
-    .guard_index_next   (guard_index_next),
-    .guard_words_next   (guard_words_next),
-    .guard_word_next    (guard_word_next),
-    .guard_phase_next   (guard_phase_next),
+    .guard_active       (guard_active),
+    .guard_index        (guard_index),
+    .guard_words        (guard_words),
+    .guard_word         (guard_word),
+    .guard_phase        (guard_phase),
+    .issue_active       (issue_active),
+    .issue_index        (issue_index),
+    .issue_words        (issue_words),
+    .issue_word         (issue_word),
+    .issue_phase        (issue_phase),
+    .read_issue         (read_issue),
     .xbar_return        (xbar_return),
     .marker_done        (marker_done),
     .grant_valid        (grant_valid),
@@ -380,11 +394,16 @@ module scu_slice #(
     .drain_start        (drain_start),
     .drain_start_bucket (drain_start_bucket),
     .drain_start_buffer (drain_start_buffer),
-    .guard_active_next  (guard_active_next),
-    .guard_index_next   (guard_index_next),
-    .guard_words_next   (guard_words_next),
-    .guard_word_next    (guard_word_next),
-    .guard_phase_next   (guard_phase_next),
+    .guard_active       (guard_active),
+    .guard_index        (guard_index),
+    .guard_words        (guard_words),
+    .guard_word         (guard_word),
+    .guard_phase        (guard_phase),
+    .issue_active       (issue_active),
+    .issue_index        (issue_index),
+    .issue_words        (issue_words),
+    .issue_word         (issue_word),
+    .issue_phase        (issue_phase),
     .read_issue         (read_issue),
     .read_buffer        (read_buffer),
     .read_phase         (read_phase),

@@ -31,6 +31,10 @@ module scu_slice_control (
 );
 
   reg        root_enable;
+  reg        busy_enable;
+  reg        valid_wake;
+  reg        out_credit_wake;
+  reg        row_credit_wake;
   reg  [4:0] survivors;
   wire       beats_in_flight;
   integer    lane;
@@ -39,11 +43,18 @@ module scu_slice_control (
                          | compact_valid | xbar_busy | row_buffer_busy;
 
   // ROOT CLOCK GATE
-  // The enable flop reads the beat and credit ports directly, so that the root
-  // clock runs on the edge after their port flops have caught them.
+  // The beat and credit ports are registered on their own and joined to the
+  // registered busy terms in front of the gate, so that the root clock runs on
+  // the edge after their port flops have caught them.
   always @(posedge clk) begin
-    root_enable <= reset | in_valid | out_credit | row_credit | beats_in_flight
-                 | drain_busy | full_any;
+    valid_wake      <= in_valid;
+    out_credit_wake <= out_credit;
+    row_credit_wake <= row_credit;
+    busy_enable     <= reset | beats_in_flight | drain_busy | full_any;
+  end
+
+  always @(*) begin
+    root_enable = busy_enable | valid_wake | out_credit_wake | row_credit_wake;
   end
 
   scu_clock_gate u_gate_root (
