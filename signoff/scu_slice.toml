@@ -1,0 +1,46 @@
+include = "signoff/scu_slice.limits.toml"
+design = "designs/scu_slice.json"
+
+[files]
+synth = "build/scu_slice/synth/scu_slice.v"
+def = "build/scu_slice/final/scu_slice.def"
+gds = "build/scu_slice/final/scu_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scu_slice.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+lib = { typical = "build/views/fakeregfile_128x64.lib" }
+model = ["sim/fakeregfile_128x64.v"]
+
+# SLICE PORT BUDGETS
+# Every slice port is registered on both sides, and the wire between the
+# top's register and the slice port lies outside the slice.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.03, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.03, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
