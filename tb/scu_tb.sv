@@ -1722,9 +1722,11 @@ module scu_tb;
         if (completed && response == RESP_OKAY && read_back != {4'd0, new_word}) begin
           bench_error($sformatf("%s at cycle %0d: write answered OKAY but NEXT[%0d] = %h, expected %h", name, d,
                                 stream, read_back, new_word));
-        end else if (completed && response == RESP_SLVERR && read_back != {4'd0, old_word}) begin
-          bench_error($sformatf("%s at cycle %0d: write refused but NEXT[%0d] = %h, expected %h", name, d,
-                                stream, read_back, old_word));
+        end else if (completed && response == RESP_SLVERR && read_back != {4'd0, old_word} &&
+                     read_back != {4'd0, new_word}) begin
+          // A write still pending when rst_n falls ends with SLVERR and may or may not have landed.
+          bench_error($sformatf("%s at cycle %0d: write refused but NEXT[%0d] = %h, neither %h nor %h", name, d,
+                                stream, read_back, old_word, new_word));
         end else if (!completed && read_back != {4'd0, old_word} && read_back != {4'd0, new_word}) begin
           bench_error($sformatf("%s at cycle %0d: cut write left NEXT[%0d] = %h, neither %h nor %h", name, d,
                                 stream, read_back, old_word, new_word));
