@@ -192,6 +192,22 @@ $(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/abstract/inputs.sha256
 
 $(SLICE_DIR)/abstract/$(SLICE)_slow.lib: $(SLICE_DIR)/abstract/$(SLICE).lef
 
+# Typical and fast views, each written in a session with its own corner alone.
+corner_libs = $(subst _SS_,_$(1)_,$(2))
+SLICE_LIBS_typical = $(call corner_libs,TT,$(SLICE_LIBS)) $(call corner_libs,TT,$(LIB_SLOW)) \
+                     $(call corner_libs,TT,$(LIB_DRIVER))
+SLICE_LIBS_fast = $(call corner_libs,FF,$(SLICE_LIBS)) $(call corner_libs,FF,$(LIB_SLOW)) \
+                  $(call corner_libs,FF,$(LIB_DRIVER))
+
+$(SLICE_DIR)/abstract/$(SLICE)_%.lib: $(SLICE_DIR)/abstract/$(SLICE).lef flow/slice/timing_view.tcl
+	$(call layout_env,$(SLICE),$(@D),$(SLICE_LIBS),$(SLICE_LEFS)) \
+	LIB_FILES="$(SLICE_LIBS_$*)" DONT_USE_CELLS="$(SLICE_LAYOUT_DONT_USE)" \
+	INPUT_DB=$(SLICE_DIR)/place/$(SLICE).odb VIEW_SDC=$(@D)/$(SLICE).view.sdc VIEW_CORNER=$* \
+	$(call layout,flow/slice/timing_view.tcl,$(@D)/view_$*.log)
+
+views-slice-corners: $(SLICE_DIR)/abstract/$(SLICE)_typical.lib $(SLICE_DIR)/abstract/$(SLICE)_fast.lib
+.PHONY: views-slice-corners
+
 # The picture and the floorplan check read DEF in OpenROAD itself.
 $(SLICE_DIR)/place/$(SLICE).png: $(SLICE_DIR)/place/$(SLICE).def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SLICE_LEFS)" \
@@ -221,9 +237,47 @@ check-floorplan-bad-slice: $(SLICE_DIR)/place/$(SLICE).def tests/cases/check_flo
 	@echo "check_floorplan failed on the bad layout, as it must"
 
 # -include flow/top.mk adds the top's stages and may extend CI_TARGETS.
-CI_TARGETS := place-slice abstract-slice check-floorplan-slice check-floorplan-bad-slice picture-slice
+CI_TARGETS := place-slice abstract-slice views-slice-corners check-floorplan-slice check-floorplan-bad-slice picture-slice
 
 -include flow/top.mk
 
+# SIGN-OFF
+# Each partial run gets its own folder, since a run empties its folder first.
+SIGNOFF ?= signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+FUNCTION_CHECKS ?= lock,design,bench
+VIEWS := $(BUILD)/views/fakeregfile_128x64.lib $(BUILD)/views/fakeregfile_32x46.lib $(BUILD)/views/fakeram7_64x28.lib
+
+.PHONY: views function-slice function-top early-slice early-top signoff-lock
+
+views: $(VIEWS)
+
+signoff-lock:
+	$(SIGNOFF) lock
+
+function-slice: $(VIEWS)
+	$(SIGNOFF) run signoff/$(SLICE).toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(SLICE).function
+
+function-top: $(VIEWS)
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).function
+
+early-slice: $(VIEWS) $(SLICE_DIR)/place/$(SLICE).def
+	$(SIGNOFF) run signoff/$(SLICE).toml --early $(SLICE_DIR)/place/$(SLICE).def -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/$(SLICE).early
+
+early-top: $(VIEWS) $(TOP_DIR)/place/$(TOP).def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/place/$(TOP).def -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/$(TOP).early
+
+# CI
+# The steps run one after another, so that each level's flow and sign-off
+# runs get the machine's threads in turn.
+CI_STEPS := function-top function-slice $(CI_TARGETS) early-slice early-top
+
 .PHONY: ci
-ci: $(CI_TARGETS)
+ci:
+	@passed=0; for step in $(CI_STEPS); do \
+	  echo "== ci step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "ci step $$step failed"; echo "ci: $$passed passed, 1 failed"; exit 1; fi; \
+	done; echo "ci: $$passed passed, 0 failed"

@@ -1,0 +1,15 @@
+# DESIGN
+source flow/common/libraries.tcl
+read_db $::env(INPUT_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set design $::env(DESIGN)
+set corner $::env(VIEW_CORNER)
+
+# TIMING VIEW
+# One corner is loaded in this session, because with several loaded the fast
+# view takes the slow clock-to-output. The view is timed from the copy of the
+# constraints without set_driving_cell that the abstract stage writes, since
+# the top's own cells drive the slice's inputs.
+read_sdc $::env(VIEW_SDC)
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_${corner} $::env(STAGE_DIR)/${design}_${corner}.lib
