@@ -118,13 +118,29 @@ module scu_core_control (
   end
 
   // COUNTER READ MUX
-  reg [31:0] counter_value;
+  // The slice counters are copied when a counter read is taken, one cycle
+  // before the read mux uses them, because they cross the spine from the
+  // far slices.
+  reg  [127:0] beats_copy;
+  reg  [127:0] survivors_copy;
+  reg  [127:0] rows_copy;
+  reg  [31:0]  counter_value;
+
+  wire counter_capture = new_request & ~request_write & (request_address[9:4] == 6'h01);
+
+  always @(posedge clk) begin
+    if (counter_capture) begin
+      beats_copy <= stat_beats;
+      survivors_copy <= stat_survivors;
+      rows_copy <= stat_rows;
+    end
+  end
 
   always @(*) begin
     case (op_address[1:0])
-      2'd0: counter_value = stat_beats[32*op_address[3:2]+:32];
-      2'd1: counter_value = stat_survivors[32*op_address[3:2]+:32];
-      2'd2: counter_value = stat_rows[32*op_address[3:2]+:32];
+      2'd0: counter_value = beats_copy[32*op_address[3:2]+:32];
+      2'd1: counter_value = survivors_copy[32*op_address[3:2]+:32];
+      2'd2: counter_value = rows_copy[32*op_address[3:2]+:32];
       default: counter_value = dropped[32*op_address[3:2]+:32];
     endcase
   end

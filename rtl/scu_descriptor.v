@@ -36,13 +36,6 @@ module scu_descriptor (
   // burst of partial rows that a flush closes.
   localparam ROW_CREDITS = 16;
 
-  localparam [2:0] ENGINE_IDLE = 3'd0;
-  localparam [2:0] EVENT_NEXT = 3'd1;
-  localparam [2:0] EVENT_LIMIT = 3'd2;
-  localparam [2:0] EVENT_WRITE = 3'd3;
-  localparam [2:0] TABLE_READ = 3'd4;
-  localparam [2:0] TABLE_FINISH = 3'd5;
-
   integer j;
   integer e;
 
@@ -83,27 +76,44 @@ module scu_descriptor (
   end
 
   // ENGINE
-  // An event takes three table cycles in a row: read NEXT, read LIMIT, then
-  // write NEXT + 1. A table access waiting from the register bus is taken
-  // first whenever the engine is free.
-  reg  [2:0]  state;
-  reg  [2:0]  state_next;
+  // An event reads LIMIT, reads NEXT, compares in the cycle after, and
+  // writes NEXT + 1 back in the cycle after that. The compare cycle leaves
+  // the table free for the next event's LIMIT read, so a stream of events
+  // still takes three table cycles each. The macro output reaches only
+  // registers, never the macro's own write pins.
   reg         table_pending;
   reg         event_turn;
-  reg         event_slice;
+  reg         op_limit;                // table operation of this cycle
+  reg         op_next;
+  reg         op_write;
+  reg         op_table_read;
+  reg         op_table_finish;
+  reg         limit_arriving;          // macro output of the last cycle's read
+  reg         next_arriving;
+  reg         front_valid;             // LIMIT read issued, NEXT read not yet
+  reg         front_slice;
+  reg  [3:0]  front_bucket;
+  reg  [7:0]  front_count;
+  reg         event_slice;             // NEXT read issued, write-back not yet done
   reg  [3:0]  event_bucket;
   reg  [7:0]  event_count;
-  reg  [27:0] next_value;
+  reg  [27:0] limit_value;
+  reg  [27:0] next_plus_one;
+  reg         high_above;              // compare halves of NEXT against LIMIT
+  reg         high_equal;
+  reg         low_reached;
   reg         ram_ce;
   reg         ram_we;
   reg  [5:0]  ram_addr;
   wire [27:0] ram_rdata;
 
-  wire engine_free = (state == ENGINE_IDLE) || (state == EVENT_WRITE) || (state == TABLE_FINISH);
-  wire take_table = engine_free & table_pending;
-  wire take_event = engine_free & ~table_pending & (|event_waiting);
   wire chosen_slice = event_waiting[1] & (~event_waiting[0] | event_turn);
   wire [11:0] chosen_event = event_entry[chosen_slice][event_read_pointer[chosen_slice]];
+  wire event_busy = front_valid | op_next | next_arriving;
+  wire table_busy = op_table_read | op_table_finish;
+  wire take_next = front_valid & ~op_next & ~next_arriving;
+  wire take_event = ~front_valid & ~next_arriving & ~op_table_read & ~table_pending & (|event_waiting);
+  wire take_table = ~event_busy & ~op_table_read & table_pending;
 
   always @(*) begin
     event_pop = 2'd0;
@@ -112,26 +122,20 @@ module scu_descriptor (
     end
   end
 
-  always @(*) begin
-    state_next = state;
-    if (take_table) begin
-      state_next = TABLE_READ;
-    end else if (take_event) begin
-      state_next = EVENT_NEXT;
-    end else if (engine_free) begin
-      state_next = ENGINE_IDLE;
-    end else if (state == EVENT_NEXT) begin
-      state_next = EVENT_LIMIT;
-    end else if (state == EVENT_LIMIT) begin
-      state_next = EVENT_WRITE;
-    end else if (state == TABLE_READ) begin
-      state_next = TABLE_FINISH;
-    end
-  end
-
+  // OPERATION SCHEDULE
+  // The write-back follows its compare cycle without a choice. A NEXT read
+  // waits until the event before has written back, because both may name
+  // the same word.
   always @(posedge clk) begin
     if (!rst_n) begin
-      state <= ENGINE_IDLE;
+      op_limit <= 1'b0;
+      op_next <= 1'b0;
+      op_write <= 1'b0;
+      op_table_read <= 1'b0;
+      op_table_finish <= 1'b0;
+      limit_arriving <= 1'b0;
+      next_arriving <= 1'b0;
+      front_valid <= 1'b0;
       table_pending <= 1'b0;
       event_turn <= 1'b0;
       ram_ce <= 1'b0;
@@ -139,65 +143,86 @@ module scu_descriptor (
       ram_addr <= 6'd0;
       table_done <= 1'b0;
     end else begin
-      state <= state_next;
-      if (table_start) begin
-        table_pending <= 1'b1;
-      end else if (take_table) begin
+      op_limit <= take_event;
+      op_next <= take_next;
+      op_write <= next_arriving;
+      op_table_read <= take_table;
+      op_table_finish <= op_table_read;
+      limit_arriving <= op_limit;
+      next_arriving <= op_next;
+      table_done <= op_table_finish;
+
+      if (take_table) begin
         table_pending <= 1'b0;
+      end else if (table_start) begin
+        table_pending <= 1'b1;
       end
+
       if (take_event) begin
         event_turn <= ~chosen_slice;
+        front_valid <= 1'b1;
+      end else if (take_next) begin
+        front_valid <= 1'b0;
       end
-      table_done <= (state == TABLE_FINISH);
-      case (state_next)
-        TABLE_READ: begin
-          ram_ce <= 1'b1;
-          ram_we <= 1'b0;
-          ram_addr <= table_word;
-        end
-        TABLE_FINISH: begin
-          ram_ce <= table_write;
-          ram_we <= table_write;
-        end
-        EVENT_NEXT: begin
-          ram_ce <= 1'b1;
-          ram_we <= 1'b0;
-          ram_addr <= {1'b0, chosen_slice, chosen_event[11:8]};
-        end
-        EVENT_LIMIT: begin
-          ram_addr[5] <= 1'b1;
-        end
-        EVENT_WRITE: begin
-          ram_we <= 1'b1;
-          ram_addr[5] <= 1'b0;
-        end
-        default: begin
-          ram_ce <= 1'b0;
-          ram_we <= 1'b0;
-        end
-      endcase
+
+      if (next_arriving) begin
+        ram_ce <= 1'b1;
+        ram_we <= 1'b1;
+        ram_addr <= {1'b0, event_slice, event_bucket};
+      end else if (take_next) begin
+        ram_ce <= 1'b1;
+        ram_we <= 1'b0;
+        ram_addr <= {1'b0, front_slice, front_bucket};
+      end else if (take_event) begin
+        ram_ce <= 1'b1;
+        ram_we <= 1'b0;
+        ram_addr <= {1'b1, chosen_slice, chosen_event[11:8]};
+      end else if (take_table) begin
+        ram_ce <= 1'b1;
+        ram_we <= 1'b0;
+        ram_addr <= table_word;
+      end else if (op_table_read) begin
+        ram_ce <= table_write;
+        ram_we <= table_write;
+      end else begin
+        ram_ce <= 1'b0;
+        ram_we <= 1'b0;
+      end
     end
   end
 
+  // EVENT FIELDS AND TABLE DATA
   always @(posedge clk) begin
     if (take_event) begin
-      event_slice <= chosen_slice;
-      event_bucket <= chosen_event[11:8];
-      event_count <= chosen_event[7:0];
+      front_slice <= chosen_slice;
+      front_bucket <= chosen_event[11:8];
+      front_count <= chosen_event[7:0];
     end
-    if (state == EVENT_LIMIT) begin
-      next_value <= ram_rdata;
+    if (take_next) begin
+      event_slice <= front_slice;
+      event_bucket <= front_bucket;
+      event_count <= front_count;
     end
-    if (state == TABLE_FINISH) begin
+    if (limit_arriving) begin
+      limit_value <= ram_rdata;
+    end
+    if (next_arriving) begin
+      next_plus_one <= ram_rdata + 28'd1;
+      high_above <= (ram_rdata[27:14] > limit_value[27:14]);
+      high_equal <= (ram_rdata[27:14] == limit_value[27:14]);
+      low_reached <= (ram_rdata[13:0] >= limit_value[13:0]);
+    end
+    if (op_table_finish) begin
       table_rdata <= ram_rdata;
     end
   end
 
   // ADDRESS TABLE
-  // In EVENT_WRITE the LIMIT word is on the macro output, so the overflow
-  // compare runs from the macro's read data to its write enable in one cycle.
-  wire        event_write = (state == EVENT_WRITE);
-  wire        limit_reached = (next_value >= ram_rdata);
+  // NEXT >= LIMIT is registered in two halves and joined in the write-back
+  // cycle, where it cancels the write at the macro pins. A 28-bit compare
+  // after the macro's clock-to-output delay does not fit in one cycle.
+  wire        event_overflow = high_above | (high_equal & low_reached);
+  wire        write_cancel = op_write & event_overflow;
   wire [27:0] table_merged;
 
   assign table_merged[7:0] = table_wstrb[0] ? table_wdata[7:0] : ram_rdata[7:0];
@@ -210,16 +235,16 @@ module scu_descriptor (
     .BITS (28)
   ) u_addr_table (
     .clk  (clk),
-    .ce   (ram_ce),
-    .we   (ram_we & ~(event_write & limit_reached)),
+    .ce   (ram_ce & ~write_cancel),
+    .we   (ram_we & ~write_cancel),
     .addr (ram_addr),
-    .wdata(event_write ? next_value + 28'd1 : table_merged),
+    .wdata(op_table_finish ? table_merged : next_plus_one),
     .rdata(ram_rdata)
   );
 
   // OVERFLOW AND DROPPED COUNTERS
   wire [4:0] event_stream = {event_slice, event_bucket};
-  wire       event_dropped = event_write & limit_reached;
+  wire       event_dropped = write_cancel;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -245,7 +270,7 @@ module scu_descriptor (
   // Word layout: address 45:18, bucket 17:14, count 13:6, overflow 5.
   reg         queue_wen;
   reg  [4:0]  queue_waddr;
-  reg  [45:0] queue_wdata;
+  reg  [39:0] queue_fields;
   reg  [3:0]  queue_write_pointer [0:1];
   reg  [3:0]  queue_read_pointer [0:1];
   reg  [4:0]  queue_fill [0:1];
@@ -254,7 +279,7 @@ module scu_descriptor (
 
   always @(*) begin
     queue_push = 2'd0;
-    if (event_write) begin
+    if (next_arriving) begin
       queue_push[event_slice] = 1'b1;
     end
   end
@@ -263,14 +288,16 @@ module scu_descriptor (
     if (!rst_n) begin
       queue_wen <= 1'b0;
     end else begin
-      queue_wen <= event_write;
+      queue_wen <= next_arriving;
     end
   end
 
+  // The word is registered in the compare cycle and written in the cycle of
+  // the write-back, which also supplies its overflow bit.
   always @(posedge clk) begin
-    if (event_write) begin
+    if (next_arriving) begin
       queue_waddr <= {event_slice, queue_write_pointer[event_slice]};
-      queue_wdata <= {next_value, event_bucket, event_count, limit_reached, 5'd0};
+      queue_fields <= {ram_rdata, event_bucket, event_count};
     end
   end
 
@@ -343,7 +370,7 @@ module scu_descriptor (
     .wclk (clk),
     .wen  (queue_wen),
     .waddr(queue_waddr),
-    .wdata(queue_wdata),
+    .wdata({queue_fields, event_overflow, 5'd0}),
     .rclk (clk),
     .ren  (queue_ren),
     .raddr(queue_raddr),
@@ -360,7 +387,10 @@ module scu_descriptor (
         assert (!(queue_push[j] && queue_fill[j] == ROW_CREDITS));
         assert (!(desc_taken[j] && !slot_busy[j]));
       end
-      assert (!(table_start && (table_pending || state == TABLE_READ || state == TABLE_FINISH)));
+      assert (!(table_start && (table_pending || table_busy)));
+      assert (!(op_write && (op_limit || op_next || table_busy)));
+      assert (queue_wen == op_write);
+      assert ($onehot0({op_limit, op_next, op_write, op_table_read, op_table_finish}));
     end
   end
 

@@ -136,12 +136,20 @@ module scu_drain_retime #(
   wire [2:0]  index = row_active ? beat_index : 3'd0;
 
   // MOVE DECISION
-  wire output_free = ~mem_wr_valid | mem_wr_ready;
-  wire move = candidate_valid & descriptor_ready & (drop | output_free);
+  // Both outcomes of mem_wr_ready are prepared from registers, and the
+  // input only selects between them, so it drives a short path into the
+  // storage pointers and the fill count.
+  wire move_when_free = candidate_valid & descriptor_ready;
+  wire move_when_held = move_when_free & (drop | ~mem_wr_valid);
+  wire move = mem_wr_ready ? move_when_free : move_when_held;
   wire output_load = move & ~drop;
   wire push = in_valid & ~(empty & move);
   wire pop = ~empty & move;
-  wire [2:0] fill_next = fill + {2'd0, push} - {2'd0, pop};
+  wire [2:0] fill_moved = fill + {2'd0, in_valid & ~empty} - {2'd0, ~empty};
+  wire [2:0] fill_kept = fill + {2'd0, in_valid};
+  wire [2:0] fill_next = move ? fill_moved : fill_kept;
+  wire       empty_moved = (fill_moved == 3'd0);
+  wire       empty_kept = (fill_kept == 3'd0);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -158,7 +166,7 @@ module scu_drain_retime #(
         read_slot <= {read_slot[OUT_CREDITS-2:0], read_slot[OUT_CREDITS-1]};
       end
       fill <= fill_next;
-      empty <= (fill_next == 3'd0);
+      empty <= move ? empty_moved : empty_kept;
       out_credit <= move;
     end
   end

@@ -39,6 +39,10 @@ module scu_input_split (
   localparam [1:0] FLUSHING = 2'd2;
 
   // PASS STATE
+  // A taken last beat is registered before it moves the state, and the
+  // running and flushing outputs account for it, so they change at the same
+  // edge as before.
+  reg        last_taken;
   reg  [1:0] state;
   reg  [1:0] state_next;
   reg        flush_pending_next;
@@ -51,8 +55,8 @@ module scu_input_split (
   wire [3:0] take = {4{load}} & slice_enable;
   wire all_flushed = &(flushed_seen | stat_flushed | ~slice_enable);
 
-  assign running = (state == RUNNING);
-  assign flushing = (state == FLUSHING);
+  assign running = (state == RUNNING) & ~last_taken;
+  assign flushing = (state == FLUSHING) | last_taken;
 
   always @(*) begin
     state_next = state;
@@ -64,7 +68,7 @@ module scu_input_split (
         end
       end
       RUNNING: begin
-        if (accept_last || inject) begin
+        if (last_taken || inject) begin
           state_next = FLUSHING;
           flush_pending_next = 1'b0;
         end else if (flush) begin
@@ -84,10 +88,12 @@ module scu_input_split (
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      last_taken <= 1'b0;
       state <= IDLE;
       flush_pending <= 1'b0;
       flushed_seen <= 4'd0;
     end else begin
+      last_taken <= accept_last;
       state <= state_next;
       flush_pending <= flush_pending_next;
       if (state == IDLE) begin
@@ -99,18 +105,20 @@ module scu_input_split (
   end
 
   // IN_ CREDITS
+  // The counters see each beat one cycle late, from beat_valid, so the read
+  // stream's inputs reach only the west-edge registers. The ready decision
+  // assumes that the ready or flush beat of this cycle is taken, which is
+  // exact while the source keeps mem_rd_valid high.
   reg  [3:0] credit_count [0:3];
-  reg  [3:0] credit_one;
-  reg  [3:0] credit_two;
   reg  [3:0] credit_ok_next;
-  reg  [3:0] credit_count_next [0:3];
 
   integer s;
 
   always @(*) begin
     for (s = 0; s < 4; s = s + 1) begin
-      credit_count_next[s] = credit_count[s] - {3'd0, take[s]} + {3'd0, in_credit[s]};
-      credit_ok_next[s] = in_credit[s] | (take[s] ? credit_two[s] : credit_one[s]) | ~slice_enable[s];
+      credit_ok_next[s] = ({1'b0, credit_count[s]} + {4'd0, in_credit[s]}
+                           >= 5'd1 + {4'd0, beat_valid[s]} + {4'd0, mem_rd_ready | inject})
+                          | ~slice_enable[s];
     end
   end
 
@@ -118,22 +126,20 @@ module scu_input_split (
     for (s = 0; s < 4; s = s + 1) begin
       if (!rst_n) begin
         credit_count[s] <= BEAT_QUEUE_DEPTH[3:0];
-        credit_one[s] <= 1'b1;
-        credit_two[s] <= 1'b1;
       end else begin
-        credit_count[s] <= credit_count_next[s];
-        credit_one[s] <= (credit_count_next[s] >= 4'd1);
-        credit_two[s] <= (credit_count_next[s] >= 4'd2);
+        credit_count[s] <= credit_count[s] - {3'd0, beat_valid[s]} + {3'd0, in_credit[s]};
       end
     end
   end
 
   // READY AND FLUSH INJECTION
   // Both are flops, so each is decided for the next edge from the credits
-  // left after this edge.
+  // left after this edge. Only the last-beat term of the ready flop comes
+  // from the read stream's inputs.
   wire credits_ok = &credit_ok_next;
-  wire ready_next = running & (state_next == RUNNING) & ~flush_pending_next & (|slice_enable) & credits_ok;
-  wire inject_next = running & (state_next == RUNNING) & flush_pending_next & credits_ok;
+  wire pass_goes_on = running & ~inject & ~flush_pending & ~flush;
+  wire ready_early = pass_goes_on & (|slice_enable) & credits_ok;
+  wire inject_early = running & ~inject & (flush_pending | flush) & credits_ok;
   reg  [3:0] quarter_open;
 
   always @(posedge clk) begin
@@ -143,9 +149,9 @@ module scu_input_split (
       quarter_open <= 4'd0;
       beat_valid <= 4'd0;
     end else begin
-      mem_rd_ready <= ready_next;
-      inject <= inject_next;
-      quarter_open <= slice_enable & {4{ready_next | inject_next}};
+      mem_rd_ready <= ready_early & ~accept_last;
+      inject <= inject_early & ~accept_last;
+      quarter_open <= slice_enable & {4{ready_early | inject_early}};
       beat_valid <= take;
     end
   end
@@ -190,9 +196,9 @@ module scu_input_split (
   always @(posedge clk) begin
     if (rst_n) begin
       for (s = 0; s < 4; s = s + 1) begin
-        assert (credit_count[s] <= BEAT_QUEUE_DEPTH);
-        assert (!take[s] || credit_count[s] != 4'd0);
-        assert (!in_credit[s] || credit_count[s] != BEAT_QUEUE_DEPTH[3:0] || take[s]);
+        assert (credit_count[s] - {3'd0, beat_valid[s]} <= BEAT_QUEUE_DEPTH);
+        assert (!take[s] || credit_count[s] != {3'd0, beat_valid[s]});
+        assert (!in_credit[s] || credit_count[s] - {3'd0, beat_valid[s]} != BEAT_QUEUE_DEPTH[3:0] || take[s]);
       end
       assert (!(accept && inject));
     end

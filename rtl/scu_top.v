@@ -91,6 +91,22 @@ module scu_top (
   wire [31:0]   cfg_key_hi;
   wire [4:0]    cfg_digit_offset;
 
+  // SLICE STATUS
+  // Registered next to the slices before the long run to the pass control
+  // and the register block.
+  reg  [3:0]    slice_busy;
+  reg  [3:0]    slice_flushed;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      slice_busy <= 4'd0;
+      slice_flushed <= 4'd0;
+    end else begin
+      slice_busy <= stat_busy;
+      slice_flushed <= stat_flushed;
+    end
+  end
+
   // INPUT SPLIT
   wire [3:0]    west_valid;
   wire [4095:0] west_data;
@@ -118,7 +134,7 @@ module scu_top (
     .flushing     (flushing),
     .flush_pending(flush_pending),
     .in_credit    (in_credit),
-    .stat_flushed (stat_flushed),
+    .stat_flushed (slice_flushed),
     .beat_valid   (west_valid),
     .beat_data    (west_data),
     .beat_mask    (west_mask),
@@ -483,7 +499,7 @@ module scu_top (
     .response_error (response_error),
     .running        (running),
     .flushing       (flushing),
-    .slice_busy     (stat_busy)
+    .slice_busy     (slice_busy)
   );
 
   scu_core_control u_control (
