@@ -664,7 +664,7 @@ Each case below gives what is seen at the ports.
 Table word and descriptor engine
 --------------------------------
 
-A row event of stream i reads NEXT[i], reads LIMIT[i] and writes NEXT[i] + 1
+A row event of stream i reads LIMIT[i], reads NEXT[i] and writes NEXT[i] + 1
 back in three table cycles that nothing splits. A register access to the
 same word in those cycles is served before the event's first read or after
 its write-back, and either order may occur.

@@ -504,12 +504,18 @@ Descriptor engine
 -----------------
 
 Each ``scu_descriptor`` takes the row events of its two slices, queued per
-slice, and serves one event at a time in three consecutive cycles of its
-address table:
+slice, and serves each event in three cycles of its address table:
 
-#. read NEXT of the row's stream,
-#. read LIMIT of the stream,
-#. write NEXT + 1 back, unless NEXT >= LIMIT.
+#. read LIMIT of the row's stream (table cycle t),
+#. read NEXT of the stream (t + 1),
+#. write NEXT + 1 back, unless NEXT >= LIMIT (t + 3).
+
+The compare NEXT >= LIMIT is registered in cycle t + 2, in two 14-bit
+halves, because the table's read data (218 ps after the clock) leaves no room
+for a 28-bit compare into its own write enable in one cycle. Cycle t + 2 is
+free for the next event's LIMIT read, so back-to-back events still use three
+table cycles each, and a NEXT read never comes before the previous event's
+write-back.
 
 When NEXT >= LIMIT the stream has overflowed. NEXT is not written, the
 stream's sticky overflow bit is set, DROPPED of the slice counts the row and
@@ -543,14 +549,14 @@ Word w of pair p is stream 32p + w for NEXT and stream 32p + w - 32 for
 LIMIT, so the register window entry NEXT[i] is word i mod 32 of table
 i / 32, and LIMIT[i] is word 32 + (i mod 32) of the same table.
 
-The table has one port. An event takes three consecutive cycles and is never
+The table has one port. An event takes three table cycles and is never
 split. A register access takes two cycles that no event uses, a read and,
 for a write, the write of the word merged by its byte strobes. Once it waits
 it is served before the next event starts. A pair at full rate closes
 two rows in eight cycles, one per slice, and so uses 6 of 8 table cycles.
-Each register access delays the pair's events by at most two cycles, which
-the event queues absorb. Register traffic of one access in eight cycles or
-less costs no throughput.
+A waiting register access also breaks one cycle of overlap between events,
+so it delays the pair's events by at most three cycles, which the event
+queues absorb.
 
 Descriptor queues
 -----------------
