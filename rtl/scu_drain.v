@@ -74,6 +74,14 @@ module scu_drain #(
   // Serializer
   reg  [31:0]  candidate;           // pending rows of the head set
   reg  [31:0]  candidate_next;
+  reg          head_set_open;       // no set waits, equals set_allocate == set_head
+  reg          following_open;
+  reg  [31:0]  second_close;
+  reg  [7:0]   close_count [0:31];
+  reg  [7:0]   slot_count [0:31];
+  reg  [31:0]  serial_candidate;
+  reg  [31:0]  serial_second;
+  reg  [7:0]   serial_count;
   reg  [31:0]  match_head;
   reg  [31:0]  match_following;
   reg  [31:0]  picked;
@@ -152,6 +160,8 @@ module scu_drain #(
       bucket = index / 2;
       close_is_full[index] = close_full[bucket] & (close_full_buffer[bucket] == index[0]);
       close_hit[index] = close_is_full[index] | (close_flush[bucket] & (close_flush_buffer[bucket] == index[0]));
+      second_close[index] = !close_is_full[index] & close_full[bucket];
+      close_count[index] = close_is_full[index] ? 8'd128 : {1'b0, close_flush_count[7*bucket +: 7]};
     end
   end
 
@@ -161,8 +171,8 @@ module scu_drain #(
       always @(posedge clk_root) begin
         if (close_hit[slot]) begin
           row_set[slot] <= set_allocate;
-          second[slot] <= !close_is_full[slot] & close_full[slot / 2];
-          buffer_count[slot] <= close_is_full[slot] ? 8'd128 : {1'b0, close_flush_count[7*(slot / 2) +: 7]};
+          second[slot] <= second_close[slot];
+          buffer_count[slot] <= close_count[slot];
         end
       end
     end
@@ -175,8 +185,9 @@ module scu_drain #(
       set_allocate <= 6'd0;
       set_head     <= 6'd0;
       set_written  <= 6'd0;
+      head_set_open <= 1'b1;
     end else begin
-      pending <= (pending & ~picked) | close_hit;
+      pending <= (pending | close_hit) & ~picked;
       candidate <= candidate_next;
       if (|close_hit)
         set_allocate <= set_allocate + 6'd1;
@@ -184,16 +195,28 @@ module scu_drain #(
         set_head <= set_head + 6'd1;
       if (marker_done)
         set_written <= set_written + 6'd1;
+      if (advance_set && !(|close_hit))
+        head_set_open <= following_open;
+      else if (|close_hit && !advance_set)
+        head_set_open <= 1'b0;
     end
   end
 
   // SERIALIZER
   // The candidates of the head set are kept in a register, and the set
   // compares for the next cycle are made against both possible head sets.
+  // A set that closes while no older set waits is served in its close cycle
+  // straight from the close vectors. Its row event then leaves one cycle
+  // earlier, which the top's descriptor look-up needs at full rate.
   always @(*) begin
+    following_open = set_allocate == set_head + 6'd1;
+    serial_candidate = head_set_open ? close_hit : candidate;
+    serial_second = head_set_open ? second_close : second;
     for (bucket = 0; bucket < 16; bucket = bucket + 1) begin
-      ordered[2*bucket]   = (candidate[2*bucket] & !second[2*bucket]) | (candidate[2*bucket+1] & !second[2*bucket+1]);
-      ordered[2*bucket+1] = (candidate[2*bucket] & second[2*bucket]) | (candidate[2*bucket+1] & second[2*bucket+1]);
+      ordered[2*bucket]   = (serial_candidate[2*bucket] & !serial_second[2*bucket])
+                          | (serial_candidate[2*bucket+1] & !serial_second[2*bucket+1]);
+      ordered[2*bucket+1] = (serial_candidate[2*bucket] & serial_second[2*bucket])
+                          | (serial_candidate[2*bucket+1] & serial_second[2*bucket+1]);
     end
     pick_position = 5'd0;
     for (index = 31; index >= 0; index = index - 1) begin
@@ -201,19 +224,22 @@ module scu_drain #(
         pick_position = index[4:0];
     end
     pick_index[4:1] = pick_position[4:1];
-    pick_index[0] = candidate[{pick_position[4:1], 1'b1}] & (second[{pick_position[4:1], 1'b1}] == pick_position[0]);
-    serial_go = (|candidate) & row_credit_ready;
+    pick_index[0] = serial_candidate[{pick_position[4:1], 1'b1}] & (serial_second[{pick_position[4:1], 1'b1}] == pick_position[0]);
+    serial_go = (|serial_candidate) & row_credit_ready;
     advance_set = serial_go & ((ordered & (ordered - 32'd1)) == 32'b0);
     picked = serial_go ? (32'b1 << pick_index) : 32'b0;
+    for (index = 0; index < 32; index = index + 1)
+      slot_count[index] = head_set_open ? close_count[index] : buffer_count[index];
+    serial_count = slot_count[pick_index];
 
     for (index = 0; index < 32; index = index + 1) begin
       match_head[index] = row_set[index] == set_head;
       match_following[index] = row_set[index] == set_head + 6'd1;
     end
     if (advance_set)
-      candidate_next = (pending & ~picked & match_following) | (close_hit & {32{set_allocate == set_head + 6'd1}});
+      candidate_next = (pending & ~picked & match_following) | (close_hit & {32{following_open}});
     else
-      candidate_next = (pending & ~picked & match_head) | (close_hit & {32{set_allocate == set_head}});
+      candidate_next = ((pending & match_head) | (close_hit & {32{head_set_open}})) & ~picked;
   end
 
   // ROW EVENTS AND ROW CREDITS
@@ -245,7 +271,7 @@ module scu_drain #(
       row_count  <= 8'd0;
     end else if (serial_go) begin
       row_bucket <= pick_index[4:1];
-      row_count  <= buffer_count[pick_index];
+      row_count  <= serial_count;
     end
   end
 
@@ -493,6 +519,7 @@ module scu_drain #(
 
   // CHECKS
   assert property (@(posedge clk) disable iff (reset !== 1'b0) candidate == (pending & match_head));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) head_set_open == (set_allocate == set_head));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(serial_go && queue_occupancy == ROW_QUEUE_DEPTH[5:0]));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) (close_hit & pending) == 32'b0);
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(out_credit_q && !credit_take && out_credits == OUT_CREDITS[2:0]));
