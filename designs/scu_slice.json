@@ -65,7 +65,8 @@
   "spec": "doc/plan.rst",
   "model": "model/scu_model.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
   ],
   "platform": "asap7",
   "flow": {

@@ -20,6 +20,16 @@ name = "fakeregfile_128x64"
 lib = { typical = "build/views/fakeregfile_128x64.lib" }
 model = ["sim/fakeregfile_128x64.v"]
 
+# The top's macros appear only in the bench, where the slice is tested in
+# the top, so they need only their models here.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.v"]
+
 # SLICE PORT BUDGETS
 # Every slice port is registered on both sides, and the wire between the
 # top's register and the slice port lies outside the slice.
