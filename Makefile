@@ -190,7 +190,7 @@ $(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/abstract/inputs.sha256
 	INPUT_DB=$(SLICE_DIR)/place/$(SLICE).odb SDC_FILE=$(SLICE_FUNC_SDC) \
 	$(call layout,flow/slice/abstract.tcl,$(@D)/abstract.log)
 
-$(SLICE_DIR)/abstract/$(SLICE)_slow.lib: $(SLICE_DIR)/abstract/$(SLICE).lef
+$(SLICE_DIR)/abstract/$(SLICE)_slow.lib: $(SLICE_DIR)/abstract/$(SLICE).lef ;
 
 # Typical and fast views, each written in a session with its own corner alone.
 corner_libs = $(subst _SS_,_$(1)_,$(2))
@@ -199,6 +199,7 @@ SLICE_LIBS_typical = $(call corner_libs,TT,$(SLICE_LIBS)) $(call corner_libs,TT,
 SLICE_LIBS_fast = $(call corner_libs,FF,$(SLICE_LIBS)) $(call corner_libs,FF,$(LIB_SLOW)) \
                   $(call corner_libs,FF,$(LIB_DRIVER))
 
+$(foreach corner,typical fast,$(SLICE_DIR)/abstract/$(SLICE)_$(corner).lib): \
 $(SLICE_DIR)/abstract/$(SLICE)_%.lib: $(SLICE_DIR)/abstract/$(SLICE).lef flow/slice/timing_view.tcl
 	$(call layout_env,$(SLICE),$(@D),$(SLICE_LIBS),$(SLICE_LEFS)) \
 	LIB_FILES="$(SLICE_LIBS_$*)" DONT_USE_CELLS="$(SLICE_LAYOUT_DONT_USE)" \
