@@ -11,7 +11,7 @@ module scu_descriptor (
 
   // DESCRIPTOR HEADS IN THE DRAIN RETIMES
   output reg  [1:0]  desc_load,
-  output wire [45:0] desc_word,
+  output wire [45:0] desc_word,          // queue word or bypassed descriptor
   input  wire [1:0]  desc_taken,
 
   // REGISTER-BUS TABLE ACCESS
@@ -276,19 +276,39 @@ module scu_descriptor (
   reg  [4:0]  queue_fill [0:1];
   reg  [1:0]  queue_push;
   reg  [1:0]  fetch;
+  reg  [1:0]  slot_busy;
+  reg         queue_ren;
+
+  // QUEUE BYPASS
+  // A descriptor whose ring is empty and whose head slot is free skips the
+  // queue and loads the head in the write-back cycle, three cycles before a
+  // queue read could. The choice is made in the compare cycle from registers
+  // only. A queue read in that cycle owns the word bus in the next, so the
+  // descriptor then goes through the queue.
+  reg  [1:0]  bypass;
+  reg         bypass_load;
+  wire [45:0] queue_rdata;
+  wire [45:0] queue_wdata = {queue_fields, event_overflow, 5'd0};
 
   always @(*) begin
     queue_push = 2'd0;
+    bypass = 2'd0;
     if (next_arriving) begin
-      queue_push[event_slice] = 1'b1;
+      if (queue_fill[event_slice] == 5'd0 && (!slot_busy[event_slice] || desc_taken[event_slice]) && !queue_ren) begin
+        bypass[event_slice] = 1'b1;
+      end else begin
+        queue_push[event_slice] = 1'b1;
+      end
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       queue_wen <= 1'b0;
+      bypass_load <= 1'b0;
     end else begin
-      queue_wen <= next_arriving;
+      queue_wen <= |queue_push;
+      bypass_load <= |bypass;
     end
   end
 
@@ -304,9 +324,7 @@ module scu_descriptor (
   // DESCRIPTOR PREFETCH
   // A slice's head slot is taken from the fetch until the drain retime
   // reports the head used. A credit goes back as soon as the word is read.
-  reg  [1:0] slot_busy;
   reg        fetch_turn;
-  reg        queue_ren;
   reg  [4:0] queue_raddr;
   reg        fetch_slice;
 
@@ -337,13 +355,13 @@ module scu_descriptor (
         queue_fill[j] <= 5'd0;
       end
     end else begin
-      slot_busy <= (slot_busy & ~desc_taken) | fetch;
+      slot_busy <= (slot_busy & ~desc_taken) | fetch | bypass;
       if (|fetch_ready) begin
         fetch_turn <= ~fetch_slice_next;
       end
       queue_ren <= |fetch;
-      desc_load <= queue_ren ? {fetch_slice, ~fetch_slice} : 2'd0;
-      row_credit <= fetch;
+      desc_load <= queue_ren ? {fetch_slice, ~fetch_slice} : bypass;
+      row_credit <= fetch | bypass;
       for (j = 0; j < 2; j = j + 1) begin
         if (queue_push[j]) begin
           queue_write_pointer[j] <= queue_write_pointer[j] + 4'd1;
@@ -370,12 +388,14 @@ module scu_descriptor (
     .wclk (clk),
     .wen  (queue_wen),
     .waddr(queue_waddr),
-    .wdata({queue_fields, event_overflow, 5'd0}),
+    .wdata(queue_wdata),
     .rclk (clk),
     .ren  (queue_ren),
     .raddr(queue_raddr),
-    .rdata(desc_word)
+    .rdata(queue_rdata)
   );
+
+  assign desc_word = bypass_load ? queue_wdata : queue_rdata;
 
   // ASSERTIONS
   always @(posedge clk) begin
@@ -386,10 +406,12 @@ module scu_descriptor (
         assert (queue_fill[j] <= ROW_CREDITS);
         assert (!(queue_push[j] && queue_fill[j] == ROW_CREDITS));
         assert (!(desc_taken[j] && !slot_busy[j]));
+        assert (!(bypass[j] && fetch[j]));
       end
       assert (!(table_start && (table_pending || table_busy)));
       assert (!(op_write && (op_limit || op_next || table_busy)));
-      assert (queue_wen == op_write);
+      assert (!queue_wen || op_write);
+      assert (!(bypass_load && queue_wen));
       assert ($onehot0({op_limit, op_next, op_write, op_table_read, op_table_finish}));
     end
   end
