@@ -561,6 +561,13 @@ queues absorb.
 Descriptor queues
 -----------------
 
+When a slice's ring is empty, its retime's head slot is free and no queue
+read is under way, the descriptor skips the queue and loads the retime's head
+register in the write-back cycle, and the row credit returns at once. The
+choice is made from registers in the compare cycle. Otherwise the descriptor
+is written into the queue and fetched in order.
+
+
 Each pair has one ``fakeregfile_32x46`` (two ports). Words 16j to 16j + 15
 form a ring for slice j of the pair (j = 0 for slice 2p).
 
