@@ -60,3 +60,23 @@ A dash means the stage was not reached in that run.
      - 96
      - \-
      - 18,735
+   * - `slice-place-3 <slice-place-3.rst>`_
+     - scu_slice
+     - e973c8a
+     - placement
+     - 10.5
+     - 0.0
+     - 23.0
+     - \-
+     - \-
+     - 16,164
+   * - `top-place-2 <top-place-2.rst>`_
+     - scu_top
+     - d8b47a8
+     - placement and global route
+     - 20.2
+     - 0.0
+     - \-
+     - see record
+     - \-
+     - see record
