@@ -48,7 +48,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* D
 TAP_CELL := TAPCELL_ASAP7_75t_L
 TIE_LOW_CELL := TIELOx1_ASAP7_75t_L
 
-# STAGE HELPERS
+# STAGE MACROS
 # $(call content_stamp,FILES,SETTINGS)
 define content_stamp
 	@mkdir -p $(@D)

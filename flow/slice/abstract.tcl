@@ -29,7 +29,7 @@ write_timing_model -library_name ${design}_slow $::env(STAGE_DIR)/${design}_slow
 # LAYOUT VIEW
 # The slice routes M1 to M5 over its whole area and two M6 tracks in three.
 # The third track is free for the top, and so are the supply pins on M6, which
-# the top reaches from M7. laypnr's abstract writer merges the M6 shapes into
+# the top reaches from M7. The layout tool's abstract writer merges the M6 shapes into
 # one block, so the view is written here.
 proc um {value} {
     global dbu
