@@ -34,5 +34,8 @@ u_input_split quarter enables (+21.4, +22.6 ps), u_drain_retime_3 read slot
 The 81 late rows come from row events of both slices of a pair in one
 cycle: the engine serves them in turn, and the east slice, which has no
 spare out_ credit, waits a cycle for its descriptor. Serving the east slice
-first on a tie, or starting an event straight from the row event, are the
-candidates; neither was tried.
+first on a tie was tried in simulation only, on a scratch copy of the RTL,
+and made things worse (workload 959, one_per_bucket 871 read beats per 1000
+cycles, single_bucket still 77 errors), because the west slices then wait in
+turn; it was not kept. Starting an event straight from the row event is the
+remaining candidate and was not tried.
