@@ -237,10 +237,15 @@ check-floorplan-bad-slice: $(SLICE_DIR)/place/$(SLICE).def tests/cases/check_flo
 	grep -E "^FAIL [0-9]+ of [0-9]+ M6 tracks left to the top" $(SLICE_DIR)/bad/check.log
 	@echo "check_floorplan failed on the bad layout, as it must"
 
-# -include flow/top.mk adds the top's stages and may extend CI_TARGETS.
+# The includes add the slice's back end, the top's stages, scan, the proofs and the target checks,
+# and may extend CI_TARGETS.
 CI_TARGETS := place-slice abstract-slice views-slice-corners check-floorplan-slice check-floorplan-bad-slice picture-slice
 
+-include flow/slice.mk
 -include flow/top.mk
+-include flow/scan.mk
+-include flow/verify.mk
+-include flow/targets.mk
 
 # SIGN-OFF
 # Each partial run gets its own folder, since a run empties its folder first.
