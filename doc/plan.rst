@@ -525,6 +525,14 @@ so NEXT never wraps. The descriptor
 ring in the descriptor queue. Each slice's events keep their order. The order
 between the two slices of a pair is free, since they use different streams.
 
+An event that finds its slice's event queue empty starts its LIMIT read in
+the cycle that ``row_valid`` is seen, instead of a cycle later from the
+queue. When both slices of a pair raise such an event in one cycle, the west
+slice goes first, because the east slice's beats pass one more retiming stage
+on their way to the drain retime and can wait a cycle for their descriptor
+without delaying the first write beat. Events that wait in the queues are
+served in turn.
+
 Address tables
 --------------
 

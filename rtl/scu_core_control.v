@@ -173,11 +173,17 @@ module scu_core_control (
             if (is_ctrl && op_write) begin
               response_error <= ctrl_error;
             end
-            if (is_overflow && op_write) begin
-              overflow_clear[32*op_address[0]+:32] <= op_wdata & strobe_mask;
+            // Each half is written by its own select. An indexed part-select
+            // on 32 * op_address[0] was read by one front end as a write to
+            // the lower half only.
+            if (is_overflow && op_write && !op_address[0]) begin
+              overflow_clear[31:0] <= op_wdata & strobe_mask;
+            end
+            if (is_overflow && op_write && op_address[0]) begin
+              overflow_clear[63:32] <= op_wdata & strobe_mask;
             end
             if (is_overflow && !op_write) begin
-              response_rdata <= overflow[32*op_address[0]+:32];
+              response_rdata <= op_address[0] ? overflow[63:32] : overflow[31:0];
             end
             if (is_counter && !op_write) begin
               response_rdata <= counter_value;

@@ -46,6 +46,7 @@ module scu_descriptor (
   reg  [4:0]  event_fill [0:1];
   reg  [1:0]  event_pop;
   wire [1:0]  event_waiting = {event_fill[1] != 5'd0, event_fill[0] != 5'd0};
+  wire [1:0]  event_present = event_waiting | row_valid;
 
   always @(posedge clk) begin
     for (j = 0; j < 2; j = j + 1) begin
@@ -107,12 +108,18 @@ module scu_descriptor (
   reg  [5:0]  ram_addr;
   wire [27:0] ram_rdata;
 
-  wire chosen_slice = event_waiting[1] & (~event_waiting[0] | event_turn);
-  wire [11:0] chosen_event = event_entry[chosen_slice][event_read_pointer[chosen_slice]];
+  // An event that finds its queue empty starts in its own cycle. It is
+  // written into the queue and popped at once, so the pointers stay equal.
+  // Two such events in one cycle go west slice first, because the east
+  // slice's beats take one more stage to reach the drain retime.
+  wire        chosen_slice = event_present[1] & (~event_present[0] | (event_turn & (|event_waiting)));
+  wire [11:0] queued_event = event_entry[chosen_slice][event_read_pointer[chosen_slice]];
+  wire [11:0] arriving_event = chosen_slice ? {row_bucket[7:4], row_count[15:8]} : {row_bucket[3:0], row_count[7:0]};
+  wire [11:0] chosen_event = event_waiting[chosen_slice] ? queued_event : arriving_event;
   wire event_busy = front_valid | op_next | next_arriving;
   wire table_busy = op_table_read | op_table_finish;
   wire take_next = front_valid & ~op_next & ~next_arriving;
-  wire take_event = ~front_valid & ~next_arriving & ~op_table_read & ~table_pending & (|event_waiting);
+  wire take_event = ~front_valid & ~next_arriving & ~op_table_read & ~table_pending & (|event_present);
   wire take_table = ~event_busy & ~op_table_read & table_pending;
 
   always @(*) begin
