@@ -132,6 +132,8 @@ module scu_tb;
   scu_scoreboard board;
   scu_random rng;                    // stimulus
   scu_random pattern_rng;            // handshake patterns
+  scu_random id_rng;                 // row ID steps
+  scu_random edge_rng;               // keys next to the range bounds
   scu_config shadow;                 // register-domain configuration as written
   string test_name = "";
   longint cycle = 0;
@@ -770,7 +772,9 @@ module scu_tb;
 
   // STIMULUS
   function automatic bit [63:0] new_element(bit [31:0] key);
-    element_serial++;
+    // Row IDs rise in random steps, so that their low bits differ between
+    // the beats of one lane.
+    element_serial = element_serial + 1 + id_rng.below(4);
     return {element_serial, key};
   endfunction
 
@@ -809,6 +813,12 @@ module scu_tb;
         key = c.key_lo + (key % (c.key_hi - c.key_lo + 32'd1));
       end
       key = key_with_digit(key, 4'(bucket), c.digit_offset);
+      if (edge_rng.percent(10)) begin
+        key = edge_rng.percent(50) ? c.key_lo : c.key_hi;
+        if (edge_rng.percent(80)) begin
+          key = key ^ (32'd1 << edge_rng.below(32));
+        end
+      end
       beat.data[64*l +: 64] = new_element(key);
       beat.mask[l] = rng.percent(valid_percent);
     end
@@ -1740,6 +1750,29 @@ module scu_tb;
     $display("resets: %s swept over %0d cycles of a table %s", name, duration + 2, what);
   endtask
 
+  // A long rst_n with the register domain running: counters and OVERFLOW
+  // answer OKAY and read 0, and CTRL is refused.
+  task automatic reset_core_registers();
+    int s;
+    s = int'(rng.below(4));
+    @(posedge clk);
+    #(period_ns / 4.0);
+    core_reset_assert();
+    wait_status(32'h100, 32'h100, "CORE_RESET during a long rst_n", 40);
+    reg_expect(REG_BEATS + 12'(16 * s), 32'h0, $sformatf("BEATS[%0d] during rst_n", s));
+    reg_expect(REG_DROPPED + 12'(16 * s), 32'h0, $sformatf("DROPPED[%0d] during rst_n", s));
+    reg_expect(REG_OVERFLOW_LO, 32'h0, "OVERFLOW_LO during rst_n");
+    reg_write(REG_OVERFLOW_HI, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    reg_write(REG_CTRL, CTRL_START, 4'hF, RESP_SLVERR);
+    reg_expect(REG_STATUS, 32'h100, "STATUS during a long rst_n");
+    @(posedge clk);
+    #(period_ns / 4.0);
+    core_reset_release();
+    wait_core_ready();
+    reg_expect(REG_STATUS, 32'h0, "STATUS after a long rst_n");
+    check_zero_counters("after a long rst_n");
+  endtask
+
   task automatic test_resets();
     watchdog_cycles = 30000;
     axi_shuffle = 1'b1;
@@ -1759,6 +1792,7 @@ module scu_tb;
     sweep_reset(0, 1'b1);
     sweep_reset(1, 1'b0);
     sweep_reset(2, 1'b0);
+    reset_core_registers();
     clean_pass(4'hF);
   endtask
 
@@ -1920,6 +1954,25 @@ module scu_tb;
   endtask
 
   // IDLE
+  // Rows of bucket 0 that close exactly full leave each slice with a filling
+  // buffer of no elements, which must not show as SLICE_BUSY.
+  task automatic exact_rows_pass();
+    read_beat_t beats[$];
+    int lanes[64];
+    bit [4:0] offset;
+    offset = 5'(rng.below(29));
+    write_config(4'hF, 32'h0, 32'hFFFF_FFFF, offset);
+    for (int n = 0; n < 8; n++) begin
+      for (int l = 0; l < 64; l++) begin
+        lanes[l] = 0;
+      end
+      beats.push_back(make_beat(lanes, n == 7, offset));
+    end
+    run_pass(beats, 1'b0);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after rows that closed exactly full");
+    check_counters();
+  endtask
+
   task automatic test_idle();
     realtime start_time;
     watchdog_cycles = 6000;
@@ -1935,6 +1988,7 @@ module scu_tb;
     reg_expect(REG_STATUS, 32'h0, "STATUS of an idle unit");
     check_zero_counters("of an idle unit");
     check_config_registers("of an idle unit");
+    exact_rows_pass();
   endtask
 
   // MAIN
@@ -1948,6 +2002,8 @@ module scu_tb;
     end
     rng = new(64'(seed));
     pattern_rng = new(64'(seed) + 64'd1000);
+    id_rng = new(64'(seed) + 64'd2000);
+    edge_rng = new(64'(seed) + 64'd3000);
     model = new();
     board = new(model);
     void'($value$plusargs("error_limit=%d", board.error_limit));
