@@ -405,21 +405,41 @@ module scu_descriptor (
   assign desc_word = bypass_load ? queue_wdata : queue_rdata;
 
   // ASSERTIONS
+  // Each check is sampled at the rising edge and judged at the next falling
+  // edge, when the reset synchronizer has already been cleared by a reset at
+  // the port. A power-up state is then never judged before reset has acted.
+  reg [15:0] check_now;
+  reg [15:0] check_sampled;
+  reg [4:0]  operation_sampled;
+  reg        check_armed;
+
+  always @(*) begin
+    for (j = 0; j < 2; j = j + 1) begin
+      check_now[6*j] = event_fill[j] <= ROW_CREDITS;
+      check_now[6*j+1] = !(row_valid[j] && event_fill[j] == ROW_CREDITS);
+      check_now[6*j+2] = queue_fill[j] <= ROW_CREDITS;
+      check_now[6*j+3] = !(queue_push[j] && queue_fill[j] == ROW_CREDITS);
+      check_now[6*j+4] = !(desc_taken[j] && !slot_busy[j]);
+      check_now[6*j+5] = !(bypass[j] && fetch[j]);
+    end
+    check_now[12] = !(table_start && (table_pending || table_busy));
+    check_now[13] = !(op_write && (op_limit || op_next || table_busy));
+    check_now[14] = !queue_wen || op_write;
+    check_now[15] = !(bypass_load && queue_wen);
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
-      for (j = 0; j < 2; j = j + 1) begin
-        assert (event_fill[j] <= ROW_CREDITS);
-        assert (!(row_valid[j] && event_fill[j] == ROW_CREDITS));
-        assert (queue_fill[j] <= ROW_CREDITS);
-        assert (!(queue_push[j] && queue_fill[j] == ROW_CREDITS));
-        assert (!(desc_taken[j] && !slot_busy[j]));
-        assert (!(bypass[j] && fetch[j]));
+    check_sampled <= check_now;
+    operation_sampled <= {op_limit, op_next, op_write, op_table_read, op_table_finish};
+    check_armed <= rst_n;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && check_armed) begin
+      for (j = 0; j < 16; j = j + 1) begin
+        assert (check_sampled[j]);
       end
-      assert (!(table_start && (table_pending || table_busy)));
-      assert (!(op_write && (op_limit || op_next || table_busy)));
-      assert (!queue_wen || op_write);
-      assert (!(bypass_load && queue_wen));
-      assert ($onehot0({op_limit, op_next, op_write, op_table_read, op_table_finish}));
+      assert ($onehot0(operation_sampled));
     end
   end
 

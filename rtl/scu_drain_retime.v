@@ -249,15 +249,31 @@ module scu_drain_retime #(
   assign mem_wr_addr = {beat_address, 7'd0};
 
   // ASSERTIONS
+  // Each check is sampled at the rising edge and judged at the next falling
+  // edge, when the reset synchronizer has already been cleared by a reset at
+  // the port. A power-up state is then never judged before reset has acted.
+  wire [6:0] check_now = {
+    !(move && !candidate_last) || index != 3'd7,
+    !(move && candidate_last) || index == 3'((count - 8'd1) >> 4),
+    !(move && first_beat) || candidate_bucket == head_bucket,
+    !desc_load || desc_word[4:0] == 5'd0,
+    !(desc_load && head_valid),
+    !(in_valid && fill == OUT_CREDITS),
+    fill <= OUT_CREDITS
+  };
+  reg  [6:0] check_sampled;
+  reg        check_armed;
+
   always @(posedge clk) begin
-    if (rst_n) begin
-      assert (fill <= OUT_CREDITS);
-      assert (!(in_valid && fill == OUT_CREDITS));
-      assert (!(desc_load && head_valid));
-      assert (!desc_load || desc_word[4:0] == 5'd0);
-      assert (!(move && first_beat) || candidate_bucket == head_bucket);
-      assert (!(move && candidate_last) || index == 3'((count - 8'd1) >> 4));
-      assert (!(move && !candidate_last) || index != 3'd7);
+    check_sampled <= check_now;
+    check_armed <= rst_n;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && check_armed) begin
+      for (i = 0; i < 7; i = i + 1) begin
+        assert (check_sampled[i]);
+      end
     end
   end
 

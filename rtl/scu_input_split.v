@@ -193,14 +193,32 @@ module scu_input_split (
   endgenerate
 
   // ASSERTIONS
+  // Each check is sampled at the rising edge and judged at the next falling
+  // edge, when the reset synchronizer has already been cleared by a reset at
+  // the port. A power-up state is then never judged before reset has acted.
+  reg [12:0] check_now;
+  reg [12:0] check_sampled;
+  reg        check_armed;
+
+  always @(*) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      check_now[3*s] = credit_count[s] - {3'd0, beat_valid[s]} <= BEAT_QUEUE_DEPTH;
+      check_now[3*s+1] = !take[s] || credit_count[s] != {3'd0, beat_valid[s]};
+      check_now[3*s+2] = !in_credit[s] || credit_count[s] - {3'd0, beat_valid[s]} != BEAT_QUEUE_DEPTH[3:0] || take[s];
+    end
+    check_now[12] = !(accept && inject);
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
-      for (s = 0; s < 4; s = s + 1) begin
-        assert (credit_count[s] - {3'd0, beat_valid[s]} <= BEAT_QUEUE_DEPTH);
-        assert (!take[s] || credit_count[s] != {3'd0, beat_valid[s]});
-        assert (!in_credit[s] || credit_count[s] - {3'd0, beat_valid[s]} != BEAT_QUEUE_DEPTH[3:0] || take[s]);
+    check_sampled <= check_now;
+    check_armed <= rst_n;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && check_armed) begin
+      for (s = 0; s < 13; s = s + 1) begin
+        assert (check_sampled[s]);
       end
-      assert (!(accept && inject));
     end
   end
 
