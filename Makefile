@@ -38,6 +38,15 @@ LIB_SLOW_SLVT := $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
                  $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
 CELL_LEFS_SLVT := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
+# LAYOUTS
+# The kit's row buffer and table macros come without a layout and stay empty
+# cells in a merged GDS.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+CELL_GDS_SLVT := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY := 'fakeregfile_*' 'fakeram*'
+PYTHON_EXE ?= python3
+
 # CELL CHOICE
 # DFFHQx4 has no scan twin, and the other flops, latches and clock gates are
 # kept out so that every flop is a DFFHQN with an SDFH twin and every inferred
@@ -63,6 +72,10 @@ synth_env = DESIGN=$(1) RTL_FILES="$(2)" SDC_FILE=$(3) SYNTH_DIR=$(4) \
             SYNTH_LIBS="$(LIB_SLOW) $(LIB_DRIVER) $(5)" SYNTH_PARAMETERS="$(6)" SYNTH_BLACKBOXES="$(7)" \
             DONT_USE_CELLS="$(DONT_USE_CELLS)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
             SIGNOFF_DIR=$(SIGNOFF_DIR) THREADS=$(THREADS)
+
+# $(call stream_gds,DEF,LEFS,GDS_FILES,OUT): the DEF with every cell and macro LEF it uses, and their layouts
+stream_gds = $(PYTHON_EXE) flow/common/gds.py --def $(1) --tech $(KLAYOUT_TECH) --tech-lef $(TECH_LEF) \
+             --lef $(2) --gds $(3) --allow-empty $(GDS_ALLOW_EMPTY) --out $(4)
 
 # $(call layout_env,TOP,STAGE_DIR,MORE_LIBS,MORE_LEFS), macro views last in MORE_LIBS
 layout_env = DESIGN=$(1) STAGE_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -96,6 +109,7 @@ SLICE_BANKS ?= 16
 SLICE_KEEP_MIN_SIZE ?= 2000
 SLICE_LAYOUT_SCRIPTS := flow/common/libraries.tcl
 SLICE_SIGNAL_LAYERS := M2-M6
+SLICE_LAYER_ADJUSTMENTS ?= M6 0.35
 SLICE_VIEWS := $(BUILD)/views/fakeregfile_128x64.lib
 
 # Layout steps add no SLVT cells, but for setup repair on the paths that miss.
@@ -168,26 +182,26 @@ $(SLICE_DIR)/scan/$(SLICE).odb: $(SLICE_DIR)/scan/inputs.sha256
 
 $(SLICE_DIR)/place/inputs.sha256: $(SLICE_DIR)/scan/$(SLICE).odb flow/slice/place.tcl $(SLICE_FUNC_SDC) \
                                   $(SLICE_LAYOUT_SCRIPTS) FORCE
-	$(call content_stamp,$^,dont_use=$(SLICE_LAYOUT_DONT_USE))
+	$(call content_stamp,$^,dont_use=$(SLICE_LAYOUT_DONT_USE) adjust=$(SLICE_LAYER_ADJUSTMENTS))
 
 $(SLICE_DIR)/place/$(SLICE).odb: $(SLICE_DIR)/place/inputs.sha256
 	$(call layout_env,$(SLICE),$(@D),$(SLICE_LIBS),$(SLICE_LEFS)) \
-	DONT_USE_CELLS="$(SLICE_LAYOUT_DONT_USE)" \
+	DONT_USE_CELLS="$(SLICE_LAYOUT_DONT_USE)" LAYER_ADJUSTMENTS="$(SLICE_LAYER_ADJUSTMENTS)" \
 	INPUT_DB=$(SLICE_DIR)/scan/$(SLICE).odb SDC_FILE=$(SLICE_FUNC_SDC) \
 	$(call layout,flow/slice/place.tcl,$(@D)/place.log)
 
 $(SLICE_DIR)/place/$(SLICE).def: $(SLICE_DIR)/place/$(SLICE).odb
 
-# The top's view of the slice: LEF with the top's M6 tracks open, and Liberty
-# at the slow corner.
-$(SLICE_DIR)/abstract/inputs.sha256: $(SLICE_DIR)/place/$(SLICE).odb flow/slice/abstract.tcl $(SLICE_FUNC_SDC) \
-                                     $(SLICE_LAYOUT_SCRIPTS) FORCE
+# The top's view of the slice, from the final database and its extracted
+# parasitics: LEF with the top's M6 tracks open, and Liberty at the slow corner.
+$(SLICE_DIR)/abstract/inputs.sha256: $(SLICE_DIR)/final/$(SLICE).odb $(SLICE_DIR)/final/$(SLICE).spef \
+                                     flow/slice/abstract.tcl $(SLICE_FUNC_SDC) $(SLICE_LAYOUT_SCRIPTS) FORCE
 	$(call content_stamp,$^)
 
 $(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/abstract/inputs.sha256
 	$(call layout_env,$(SLICE),$(@D),$(SLICE_LIBS),$(SLICE_LEFS)) \
 	DONT_USE_CELLS="$(SLICE_LAYOUT_DONT_USE)" \
-	INPUT_DB=$(SLICE_DIR)/place/$(SLICE).odb SDC_FILE=$(SLICE_FUNC_SDC) \
+	INPUT_DB=$(SLICE_DIR)/final/$(SLICE).odb SPEF_FILE=$(SLICE_DIR)/final/$(SLICE).spef SDC_FILE=$(SLICE_FUNC_SDC) \
 	$(call layout,flow/slice/abstract.tcl,$(@D)/abstract.log)
 
 $(SLICE_DIR)/abstract/$(SLICE)_slow.lib: $(SLICE_DIR)/abstract/$(SLICE).lef ;
@@ -203,7 +217,8 @@ $(foreach corner,typical fast,$(SLICE_DIR)/abstract/$(SLICE)_$(corner).lib): \
 $(SLICE_DIR)/abstract/$(SLICE)_%.lib: $(SLICE_DIR)/abstract/$(SLICE).lef flow/slice/timing_view.tcl
 	$(call layout_env,$(SLICE),$(@D),$(SLICE_LIBS),$(SLICE_LEFS)) \
 	LIB_FILES="$(SLICE_LIBS_$*)" DONT_USE_CELLS="$(SLICE_LAYOUT_DONT_USE)" \
-	INPUT_DB=$(SLICE_DIR)/place/$(SLICE).odb VIEW_SDC=$(@D)/$(SLICE).view.sdc VIEW_CORNER=$* \
+	INPUT_DB=$(SLICE_DIR)/final/$(SLICE).odb SPEF_FILE=$(SLICE_DIR)/final/$(SLICE).spef \
+	VIEW_SDC=$(@D)/$(SLICE).view.sdc VIEW_CORNER=$* \
 	$(call layout,flow/slice/timing_view.tcl,$(@D)/view_$*.log)
 
 views-slice-corners: $(SLICE_DIR)/abstract/$(SLICE)_typical.lib $(SLICE_DIR)/abstract/$(SLICE)_fast.lib
@@ -246,12 +261,13 @@ CI_TARGETS := place-slice abstract-slice views-slice-corners check-floorplan-sli
 -include flow/scan.mk
 -include flow/verify.mk
 -include flow/targets.mk
+-include flow/flat.mk
 
 # SIGN-OFF
 # Each partial run gets its own folder, since a run empties its folder first.
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 VIEWS := $(BUILD)/views/fakeregfile_128x64.lib $(BUILD)/views/fakeregfile_32x46.lib $(BUILD)/views/fakeram7_64x28.lib
 
 .PHONY: views function-slice function-top early-slice early-top signoff-lock
@@ -275,15 +291,77 @@ early-top: $(VIEWS) $(TOP_DIR)/place/$(TOP).def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/place/$(TOP).def -j $(THREADS) \
 	  --out $(SIGNOFF_OUT)/$(TOP).early
 
-# CI
-# The steps run one after another, so that each level's flow and sign-off
-# runs get the machine's threads in turn.
-CI_STEPS := function-top function-slice $(CI_TARGETS) early-slice early-top
+# WHOLE RUNS
+# The slice runs first, because the top's run reads the slice's report for its
+# levels check. The project's own checks follow.
+.PHONY: signoff signoff-slice signoff-top
 
-.PHONY: ci
+signoff-slice: $(VIEWS) final-slice views-slice-corners
+	$(SIGNOFF) run signoff/$(SLICE).toml -j 4
+
+signoff-top: $(VIEWS) final-top signoff-slice
+	$(SIGNOFF) run signoff/$(TOP).toml -j 4
+
+signoff: signoff-slice signoff-top
+	$(MAKE) --no-print-directory scan-sim-slice scan-sim-top prove-slice prove-top xcheck-top \
+	  targets flat-timing flow-gate-slice flow-gate-top
+
+# FLOW GATES
+# A level's flow fails on router violations or negative slack at either corner
+# that signoff/pending does not list.
+.PHONY: flow-gate-slice flow-gate-top flow-gate-bad
+
+flow-gate-slice: $(SLICE_DIR)/final/final.rpt
+	python3 scripts/flow_gate.py $(SLICE) $< --setup final_setup_wns_ps --hold final_hold_wns_ps
+
+flow-gate-top: $(TOP_DIR)/final/final_summary.rpt $(TOP_DIR)/eco/eco_summary.rpt
+	python3 scripts/flow_gate.py $(TOP) $^ --setup after_setup_wns_slow_ps after_setup_wns_fast_ps \
+	  --hold after_hold_wns_slow_ps after_hold_wns_fast_ps
+
+flow-gate-bad: scripts/flow_gate.py tests/cases/flow_gate_bad.rpt
+	if python3 scripts/flow_gate.py scu_bad tests/cases/flow_gate_bad.rpt > $(BUILD)/flow_gate_bad.log 2>&1; then \
+	  cat $(BUILD)/flow_gate_bad.log; echo "flow_gate passed a bad report"; exit 1; fi
+	grep -c "^FAIL scu_bad" $(BUILD)/flow_gate_bad.log | grep -qx 3
+	@echo "flow_gate failed on the bad report, as it must"
+
+# CI
+# Two lanes run side by side: the function checks on four threads, and the
+# flow of both levels with the checks that read it. Every step runs, each into
+# its own log, and CI fails if any step fails.
+CI_FUNCTION_STEPS := function-top function-slice xcheck-top xcheck-bad-top flow-gate-bad
+CI_FLOW_STEPS := final-slice views-slice-corners check-floorplan-slice check-floorplan-bad-slice picture-slice \
+                 flow-gate-slice scan-sim-slice scan-sim-bad-slice prove-slice prove-bad-slice early-slice \
+                 final-top check-floorplan-top check-floorplan-bad-top picture-top flow-gate-top scan-sim-top \
+                 prove-top early-top targets targets-bad flat-timing flat-timing-bad
+CI_LOGS := $(BUILD)/ci
+
+define ci_lane
+	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
+	for step in $(1); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "ci step $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci step $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	    tail -n 30 $(CI_LOGS)/$$step.log; \
+	  fi; \
+	done; echo "$$passed $$failed" > $(CI_LOGS)/$(2).count
+endef
+
+.PHONY: ci ci-function ci-flow
+
+ci-function:
+	$(call ci_lane,$(CI_FUNCTION_STEPS),function)
+
+ci-flow:
+	$(call ci_lane,$(CI_FLOW_STEPS),flow)
+
 ci:
-	@passed=0; for step in $(CI_STEPS); do \
-	  echo "== ci step $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else echo "ci step $$step failed"; echo "ci: $$passed passed, 1 failed"; exit 1; fi; \
-	done; echo "ci: $$passed passed, 0 failed"
+	@rm -f $(CI_LOGS)/function.count $(CI_LOGS)/flow.count
+	@$(MAKE) --no-print-directory ci-function & function_lane=$$!; \
+	$(MAKE) --no-print-directory ci-flow; wait $$function_lane; \
+	passed=0; failed=0; for lane in function flow; do \
+	  test -f $(CI_LOGS)/$$lane.count || { echo "ci: lane $$lane left no count"; exit 1; }; \
+	  read lane_passed lane_failed < $(CI_LOGS)/$$lane.count; \
+	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
+	done; echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0

@@ -22,9 +22,16 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $view_sdc
+set ::clock_tree_built 1
 read_sdc $::env(STAGE_DIR)/$design.view.sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF_FILE)
 write_timing_model -library_name ${design}_slow $::env(STAGE_DIR)/${design}_slow.lib
+
+# The top balances its own tree to the slice's insertion delay.
+set latency [open $::env(STAGE_DIR)/${design}_slow.latency w]
+puts $latency [format "clock_insertion_ps %.1f" [mean_clock_arrival clk]]
+close $latency
 
 # LAYOUT VIEW
 # The slice routes M1 to M5 over its whole area and two M6 tracks in three.

@@ -95,6 +95,10 @@ proc compare_keys {a b} {
 set macros [lsort -command compare_keys $macros]
 
 # Pin side halo for buffers and wires at the pins, row halo at the column ends.
+# Each pair's west edge sits 0.270 um past a step of 0.432 um (8 sites, 9 M5
+# and 12 M3 tracks), where the M3 and M5 tracks pass clear of the macro pins
+# on both pin edges. At other offsets the router's pin wires met the macros'
+# M4 supply bars, with shorts and spacing faults along whole columns.
 set halo_x 2.16
 set halo_y 1.08
 set index 0
@@ -105,7 +109,7 @@ foreach inst $macros {
     set pair [expr {$column / 2}]
     set row [expr {2 * ($bank % 2) + $buffer}]
     set pair_llx [expr {$core_llx + $channel + $pair * ($pair_width + 2 * $channel)}]
-    set pair_llx [expr {round($pair_llx / 0.054) * 0.054}]
+    set pair_llx [expr {round(($pair_llx - 0.270) / 0.432) * 0.432 + 0.270}]
     if {$column % 2 == 0} {
         set x $pair_llx
         set orientation R0

@@ -12,6 +12,15 @@ set dbu [$block getDbUnitsPerMicron]
 # PORT BUFFERS
 buffer_ports
 
+# ROUTING CAPACITY
+# One M6 track in three is the top's and the supply straps take more, which
+# the global router's own count of M6 tracks leaves in. The placer's
+# routability model and the route stage both count M6 at the share that the
+# detailed router can use.
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # PINS
 # A first placement without timing shows where each port's cells go, and the
 # pins are then placed along the south edge to meet them.
@@ -63,8 +72,10 @@ foreach tie_net $tie_nets {
     odb::dbNet_destroy $tie_net
     set index 0
     dict for {place loads} $groups {
+        # A tie cell and its net never share a name, because a Verilog
+        # netlist keeps instances and nets in one name space.
         set net [odb::dbNet_create $block ${base}_tie$index]
-        set tie [odb::dbInst_create $block $master ${base}_tie$index]
+        set tie [odb::dbInst_create $block $master ${base}_tiecell$index]
         [$tie findITerm $output] connect $net
         lassign [lindex $loads 0] iterm x y
         $tie setLocation $x $y

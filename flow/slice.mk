@@ -1,0 +1,112 @@
+# SLICE BACK END
+# Clock tree, routing, ECO and the final database, each stage restarting from
+# the database that the one before saved.
+SLICE_CTS_INPUT ?= $(SLICE_DIR)/stitch/$(SLICE).odb
+SLICE_LIBS_slow = $(SLICE_LIBS) $(LIB_SLOW) $(LIB_DRIVER)
+SLICE_FAST_LIBS = $(call corner_libs,FF,$(SLICE_LIBS_slow))
+SLICE_BACK_SCRIPTS := $(SLICE_LAYOUT_SCRIPTS)
+
+# CLOCK TREE AND REPAIR SETTINGS
+# Skew in ps over the whole tree, and clock slew in ps at the slow corner,
+# below sign-off's 60 ps at typical. The tree stage repairs hold to a margin
+# in ps. The ECO on extracted parasitics takes no margin, since one of 5 ps
+# there added 2,772 hold cells for 15 ends that missed and rerouted their
+# nets. The hold repair still pads ends that meet hold narrowly.
+SLICE_CTS_MAX_SKEW ?= 30
+SLICE_CTS_MAX_SLEW ?= 50
+SLICE_MACRO_CLOCK_EARLY ?= 60
+SLICE_SETUP_MARGIN ?= 5
+SLICE_HOLD_MARGIN ?= 5
+SLICE_ECO_HOLD_MARGIN ?= 0
+
+slice_back_env = $(call layout_env,$(SLICE),$(1),$(SLICE_LIBS),$(SLICE_LEFS)) \
+                 FAST_LIB_FILES="$(SLICE_FAST_LIBS)" DONT_USE_CELLS="$(SLICE_LAYOUT_DONT_USE)" \
+                 SDC_FILE=$(SLICE_FUNC_SDC) SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN)
+
+.PHONY: cts-slice route-slice eco-slice final-slice
+cts-slice: $(SLICE_DIR)/cts/$(SLICE).odb
+
+$(SLICE_DIR)/cts/inputs.sha256: $(SLICE_CTS_INPUT) flow/slice/cts.tcl flow/common/timing_setup.tcl $(SLICE_FUNC_SDC) $(SLICE_BACK_SCRIPTS) FORCE
+	$(call content_stamp,$^,skew=$(SLICE_CTS_MAX_SKEW) slew=$(SLICE_CTS_MAX_SLEW) \
+	  macro_early=$(SLICE_MACRO_CLOCK_EARLY) \
+	  setup=$(SLICE_SETUP_MARGIN) hold=$(SLICE_HOLD_MARGIN) dont_use=$(SLICE_LAYOUT_DONT_USE))
+
+$(SLICE_DIR)/cts/$(SLICE).odb: $(SLICE_DIR)/cts/inputs.sha256
+	$(call slice_back_env,$(@D)) INPUT_DB=$(SLICE_CTS_INPUT) \
+	CTS_MAX_SKEW=$(SLICE_CTS_MAX_SKEW) CTS_MAX_SLEW=$(SLICE_CTS_MAX_SLEW) \
+	MACRO_CLOCK_EARLY=$(SLICE_MACRO_CLOCK_EARLY) \
+	$(call layout,flow/slice/cts.tcl,$(@D)/cts.log)
+
+$(SLICE_DIR)/cts/$(SLICE).def: $(SLICE_DIR)/cts/$(SLICE).odb ;
+
+# ROUTE
+# The global route still overflows next to the central macro columns, and the
+# detailed router is given it (SLICE_ALLOW_CONGESTION=1), so that the top and
+# sign-off can run on a dirty slice. SLICE_ALLOW_CONGESTION=0 stops there.
+SLICE_CLOCK_LAYERS := M4-M6
+SLICE_CONGESTION_ITERATIONS ?= 100
+SLICE_ALLOW_CONGESTION ?= 1
+
+route-slice: $(SLICE_DIR)/route/$(SLICE).odb
+
+$(SLICE_DIR)/route/inputs.sha256: $(SLICE_DIR)/cts/$(SLICE).odb flow/slice/route.tcl flow/common/timing_setup.tcl \
+                                  $(SLICE_FUNC_SDC) $(SLICE_BACK_SCRIPTS) FORCE
+	$(call content_stamp,$^,layers=$(SLICE_SIGNAL_LAYERS) clock=$(SLICE_CLOCK_LAYERS) \
+	  iterations=$(SLICE_CONGESTION_ITERATIONS) allow=$(SLICE_ALLOW_CONGESTION) adjust=$(SLICE_LAYER_ADJUSTMENTS))
+
+$(SLICE_DIR)/route/$(SLICE).odb: $(SLICE_DIR)/route/inputs.sha256
+	$(call slice_back_env,$(@D)) INPUT_DB=$(SLICE_DIR)/cts/$(SLICE).odb \
+	SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
+	CONGESTION_ITERATIONS=$(SLICE_CONGESTION_ITERATIONS) ALLOW_CONGESTION=$(SLICE_ALLOW_CONGESTION) \
+	LAYER_ADJUSTMENTS="$(SLICE_LAYER_ADJUSTMENTS)" \
+	$(call layout,flow/slice/route.tcl,$(@D)/route.log)
+
+$(SLICE_DIR)/route/$(SLICE).def $(SLICE_DIR)/route/$(SLICE).spef: $(SLICE_DIR)/route/$(SLICE).odb ;
+
+# ECO
+eco-slice: $(SLICE_DIR)/eco/$(SLICE).odb
+
+$(SLICE_DIR)/eco/inputs.sha256: $(SLICE_DIR)/route/$(SLICE).odb $(SLICE_DIR)/route/$(SLICE).spef flow/slice/eco.tcl \
+                                flow/common/timing_setup.tcl $(SLICE_FUNC_SDC) $(SLICE_BACK_SCRIPTS) FORCE
+	$(call content_stamp,$^,layers=$(SLICE_SIGNAL_LAYERS) setup=$(SLICE_SETUP_MARGIN) hold=$(SLICE_ECO_HOLD_MARGIN) \
+	  dont_use=$(SLICE_LAYOUT_DONT_USE))
+
+$(SLICE_DIR)/eco/$(SLICE).odb: $(SLICE_DIR)/eco/inputs.sha256
+	$(call slice_back_env,$(@D)) INPUT_DB=$(SLICE_DIR)/route/$(SLICE).odb \
+	INPUT_SPEF=$(SLICE_DIR)/route/$(SLICE).spef INPUT_DRC=$(SLICE_DIR)/route/drc.rpt \
+	ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
+	SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) $(call layout,flow/slice/eco.tcl,$(@D)/eco.log)
+
+$(SLICE_DIR)/eco/$(SLICE).def $(SLICE_DIR)/eco/$(SLICE).spef: $(SLICE_DIR)/eco/$(SLICE).odb ;
+
+# FINAL
+# Decaps take the larger gaps and fillers the rest, in the threshold flavor of
+# the cells beside each gap. The stage writes its outputs whatever the router
+# left, and make flow-gate-slice judges the violations against the open items.
+# SLICE_REQUIRE_CLEAN=1 makes the stage itself fail on any violation.
+SLICE_FILL_MASTERS := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+SLICE_FILL_CELLS := $(foreach vt,L SL,$(addsuffix _ASAP7_75t_$(vt),$(SLICE_FILL_MASTERS)))
+SLICE_GDS := $(CELL_GDS) $(CELL_GDS_SLVT)
+SLICE_REQUIRE_CLEAN ?= 0
+
+final-slice: $(SLICE_DIR)/final/$(SLICE).gds $(SLICE_DIR)/final/$(SLICE).png
+
+$(SLICE_DIR)/final/inputs.sha256: $(SLICE_DIR)/eco/$(SLICE).odb $(SLICE_DIR)/eco/$(SLICE).spef flow/slice/final.tcl \
+                                  flow/common/timing_setup.tcl $(SLICE_FUNC_SDC) $(SLICE_BACK_SCRIPTS) FORCE
+	$(call content_stamp,$^,fill=$(SLICE_FILL_CELLS) clean=$(SLICE_REQUIRE_CLEAN))
+
+$(SLICE_DIR)/final/$(SLICE).odb: $(SLICE_DIR)/final/inputs.sha256
+	$(call slice_back_env,$(@D)) INPUT_DB=$(SLICE_DIR)/eco/$(SLICE).odb INPUT_SPEF=$(SLICE_DIR)/eco/$(SLICE).spef \
+	FILL_CELLS="$(SLICE_FILL_CELLS)" REQUIRE_CLEAN=$(SLICE_REQUIRE_CLEAN) \
+	$(call layout,flow/slice/final.tcl,$(@D)/final.log)
+
+$(SLICE_DIR)/final/$(SLICE).def $(SLICE_DIR)/final/$(SLICE).v $(SLICE_DIR)/final/$(SLICE).spef: \
+$(SLICE_DIR)/final/$(SLICE).odb ;
+
+$(SLICE_DIR)/final/$(SLICE).gds: $(SLICE_DIR)/final/$(SLICE).def flow/common/gds.py
+	$(call stream_gds,$<,$(CELL_LEFS) $(SLICE_LEFS),$(SLICE_GDS),$@) 2>&1 | tee $(@D)/gds.log
+
+$(SLICE_DIR)/final/$(SLICE).png: $(SLICE_DIR)/final/$(SLICE).def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen HIDE_LAYERS="M2 M3 M4 M5" TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SLICE_LEFS)" \
+	DEF_FILE=$< IMAGE=$@ $(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit flow/common/picture.tcl \
+	2>&1 | tee $(@D)/picture.log
