@@ -173,6 +173,11 @@ module scu_tb;
   longint axi_read_closed = -1;
   bit bready_release = 1'b0;
   bit rready_release = 1'b0;
+  int axi_read_hold = -1;            // fixed rready delay, or -1 for a random one
+  bit bus_open = 1'b0;               // an access is taken and not yet answered
+  bit bus_address = 1'b0;            // write address taken, data not yet
+  bit bus_data = 1'b0;               // write data taken, address not yet
+  longint bus_taken_cycle = -1;      // edge that took the last access
   bit quiet_watch = 1'b0;
 
   function automatic void bench_error(string message);
@@ -333,6 +338,45 @@ module scu_tb;
     end
   end
 
+  // BUS ORDER WATCH
+  // One access at a time: nothing is taken between the edge that completes
+  // an access and its response handshake. It samples a quarter period after
+  // the falling edge, once every bench process has set its inputs.
+  always @(negedge clk) begin
+    #(period_ns / 4.0);
+    if (!axi_clk) begin
+      bit aw_taken;
+      bit w_taken;
+      bit ar_taken;
+      aw_taken = s_axi_awvalid && s_axi_awready;
+      w_taken = s_axi_wvalid && s_axi_wready;
+      ar_taken = s_axi_arvalid && s_axi_arready;
+      if (!axi_rst_n) begin
+        bus_open = 1'b0;
+        bus_address = 1'b0;
+        bus_data = 1'b0;
+      end else begin
+        if (powered && bus_open && (aw_taken || w_taken || ar_taken)) begin
+          bench_error($sformatf("cycle %0d: access taken before the last one was answered", cycle + 1));
+        end
+        if (powered && (bus_address || bus_data) && ar_taken) begin
+          bench_error($sformatf("cycle %0d: read taken inside a write", cycle + 1));
+        end
+        if ((s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) begin
+          bus_open = 1'b0;
+        end
+        bus_address = bus_address || aw_taken;
+        bus_data = bus_data || w_taken;
+        if (ar_taken || (bus_address && bus_data)) begin
+          bus_open = 1'b1;
+          bus_address = 1'b0;
+          bus_data = 1'b0;
+          bus_taken_cycle = cycle + 1;
+        end
+      end
+    end
+  end
+
   // AXI4-LITE MASTER
   // Address and data go out together, or in either order with axi_shuffle,
   // and responses are taken after a random delay up to axi_response_delay.
@@ -428,7 +472,7 @@ module scu_tb;
     bit ar_done;
     bit r_held;
     bit [33:0] r_held_value;
-    r_wait = int'(pattern_rng.below(axi_response_delay + 1));
+    r_wait = axi_read_hold >= 0 ? axi_read_hold : int'(pattern_rng.below(axi_response_delay + 1));
     ar_done = 1'b0;
     r_held = 1'b0;
     r_held_value = '0;
@@ -1269,13 +1313,50 @@ module scu_tb;
     end
   endtask
 
+  // Each slice fills its buckets in turn, starting one bucket past its own
+  // number, so that bucket 0 drains late. With the write streams stopped,
+  // the second row of almost every bucket reaches its end while the first
+  // is still full. At 16 survivors a beat the rows end exactly, and at 12
+  // they end part way through a beat.
+  task automatic rotation_pass(input int per_beat, input int count);
+    read_beat_t beats[$];
+    int lanes[64];
+    bit [4:0] offset;
+    longint accepted_before;
+    offset = 5'(rng.below(29));
+    set_write_ready(WR_STOP);
+    for (int n = 0; n < count; n++) begin
+      for (int l = 0; l < 64; l++) begin
+        lanes[l] = l % 16 < per_beat ? (n + l / 16 + 1) % 16 : -1;
+      end
+      beats.push_back(make_beat(lanes, n == count - 1, offset));
+    end
+    write_config(4'hF, 32'h0, 32'hFFFF_FFFF, offset);
+    accepted_before = rd_accepted;
+    pass_start();
+    feed(beats);
+    tick(800);
+    $display("backpressure: %0d survivors a beat, %0d beats accepted before the hold", per_beat,
+             rd_accepted - accepted_before);
+    if (rd_accepted - accepted_before >= longint'(count)) begin
+      bench_error($sformatf("%0d survivors a beat: every beat accepted with the write streams stopped", per_beat));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      set_write_random(s, int'(rng.between(30, 70)), int'(rng.between(2, 12)));
+    end
+    wait_fed();
+    wait_pass_end();
+    set_write_ready(WR_READY);
+    wait_drained();
+  endtask
+
   task automatic test_backpressure();
     read_beat_t beats[$];
     int lanes[64];
     int bucket_a[SLICES];
     int bucket_b[SLICES];
     bit [4:0] offset;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 20000;
     offset = 5'(rng.below(29));
     program_streams('1);
     write_config(4'hF, 32'h0, 32'hFFFF_FFFF, offset);
@@ -1349,6 +1430,11 @@ module scu_tb;
     wait_fed();
     wait_pass_end();
     wait_drained();
+    check_counters();
+
+    // rows ending while the other buffer of their bucket is full
+    rotation_pass(16, 320);
+    rotation_pass(12, 400);
     check_counters();
   endtask
 
@@ -1439,6 +1525,33 @@ module scu_tb;
     return make_beat(lanes, last, offset);
   endfunction
 
+  // The last beat takes the bucket across its row end, so one beat closes
+  // the full row of buffer 0 and flushes the remainder in buffer 1. The beat
+  // before it closes two rows of other buckets, so the last set waits behind
+  // an older one in the row serializer.
+  task automatic full_and_flush_pass(input int bucket);
+    read_beat_t beats[$];
+    int lanes[64];
+    bit [4:0] offset;
+    offset = 5'(rng.below(29));
+    write_config(4'hF, 32'h0, 32'hFFFF_FFFF, offset);
+    for (int n = 0; n < 25; n++) begin
+      for (int l = 0; l < 64; l++) begin
+        if (n == 0) begin
+          lanes[l] = l % 16 < 8 ? bucket : -1;
+        end else if (n < 8 || n == 24) begin
+          lanes[l] = bucket;
+        end else begin
+          lanes[l] = (bucket + (l % 16 < 8 ? 5 : 9)) % 16;
+        end
+      end
+      beats.push_back(make_beat(lanes, n == 24, offset));
+    end
+    rd_valid_percent = 100;
+    set_write_ready(WR_READY);
+    run_pass(beats, 1'b0);
+  endtask
+
   task automatic test_flush_next();
     read_beat_t beats[$];
     int lanes[64];
@@ -1521,6 +1634,10 @@ module scu_tb;
     wait_pass_end();
     wait_drained();
     reg_write(REG_CTRL, CTRL_FLUSH, 4'hF, RESP_SLVERR);
+    check_counters();
+    for (int b = 0; b < 16; b++) begin
+      full_and_flush_pass(b);
+    end
     check_counters();
   endtask
 
@@ -1750,6 +1867,67 @@ module scu_tb;
     $display("resets: %s swept over %0d cycles of a table %s", name, duration + 2, what);
   endtask
 
+  // rst_n released after an axi_clk rising edge (phase 0) or after the clk
+  // edge between two of them (phase 1). The synchronizer holds the core in
+  // reset up to the second clk edge after the rise, and the register domain
+  // sees the core through a register of its own, so a table read taken at
+  // the first axi_clk edge after the rise is refused. One taken 4 axi_clk
+  // cycles after the rise or later is served.
+  task automatic reset_release_edge(input int phase);
+    int stream;
+    longint rise;
+    longint taken;
+    longint refused;
+    bit [31:0] data;
+    bit [1:0] response;
+    bit completed;
+    stream = 50 + phase;
+    program_stream(stream, stream_base(stream), stream_base(stream) + 28'h100);
+
+    // after a write the idle bus offers reads at once
+    reg_write(REG_KEY_LO, shadow.key_lo);
+    @(posedge clk);
+    while (axi_clk != (phase == 0)) begin
+      @(posedge clk);
+    end
+    #(period_ns / 4.0);
+    core_reset_assert();
+    repeat (RESET_CLK_CYCLES) @(posedge clk);
+    #(period_ns / 4.0);
+    core_reset_release();
+    rise = cycle;
+
+    axi_read(REG_NEXT + 12'(4 * stream), data, response, completed);
+    taken = bus_taken_cycle;
+    if (taken != rise + (phase == 0 ? 2 : 1)) begin
+      bench_error($sformatf("cycle %0d: first read after rst_n taken at edge %0d after the rise, expected %0d",
+                            cycle, taken - rise, phase == 0 ? 2 : 1));
+    end
+    if (!completed || response != RESP_SLVERR || data != 32'h0) begin
+      bench_error($sformatf("rst_n phase %0d: table read taken at edge %0d after the rise answered %b with %h",
+                            phase, taken - rise, response, data));
+    end
+
+    refused = taken;
+    while (cycle < rise + 7) begin
+      tick();
+    end
+    axi_read(REG_NEXT + 12'(4 * stream), data, response, completed);
+    taken = bus_taken_cycle;
+    if (taken < rise + 9) begin
+      bench_error($sformatf("cycle %0d: second read after rst_n taken at edge %0d after the rise", cycle,
+                            taken - rise));
+    end
+    if (!completed || response != RESP_OKAY || data != {4'd0, model.next[stream]}) begin
+      bench_error($sformatf("rst_n phase %0d: table read taken at edge %0d after the rise answered %b with %h",
+                            phase, taken - rise, response, data));
+    end
+    $display("resets: rst_n phase %0d, table read refused at edge %0d and served at edge %0d after the rise",
+             phase, refused - rise, taken - rise);
+    wait_core_ready();
+    reg_expect(REG_STATUS, 32'h0, "STATUS after a minimum rst_n");
+  endtask
+
   // A long rst_n with the register domain running: counters and OVERFLOW
   // answer OKAY and read 0, and CTRL is refused.
   task automatic reset_core_registers();
@@ -1792,6 +1970,8 @@ module scu_tb;
     sweep_reset(0, 1'b1);
     sweep_reset(1, 1'b0);
     sweep_reset(2, 1'b0);
+    reset_release_edge(0);
+    reset_release_edge(1);
     reset_core_registers();
     clean_pass(4'hF);
   endtask
@@ -1973,9 +2153,68 @@ module scu_tb;
     check_counters();
   endtask
 
+  // A pass that stops with one partial row per slice and nothing else in
+  // flight must still show every slice busy. Slice s holds bucket
+  // (bucket + 4s) mod 16, so the calls over all buckets cover every bucket
+  // of every slice.
+  task automatic paused_pass(input int bucket);
+    read_beat_t beats[$];
+    int lanes[64];
+    bit [4:0] offset;
+    offset = 5'(rng.below(29));
+    write_config(4'hF, 32'h0, 32'hFFFF_FFFF, offset);
+    for (int l = 0; l < 64; l++) begin
+      lanes[l] = l % 16 < 3 ? (bucket + 4 * (l / 16)) % 16 : -1;
+    end
+    beats.push_back(make_beat(lanes, 1'b0, offset));
+    pass_start();
+    feed(beats);
+    wait_fed();
+    tick(48);
+    reg_expect(REG_STATUS, 32'hF1, $sformatf("STATUS of a pass paused with bucket %0d partial", bucket));
+    pass_flush();
+    wait_pass_end();
+    wait_drained();
+  endtask
+
+  // A write offered while a read response waits for rready must wait for
+  // the read's response handshake.
+  task automatic overlapped_access();
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [1:0] read_response;
+    bit [1:0] write_response;
+    bit read_completed;
+    bit write_completed;
+    longint read_taken;
+    value = shadow.key_lo ^ 32'h0F0F_00F0;
+    reg_write(REG_KEY_LO, shadow.key_lo);
+    read_taken = bus_taken_cycle;
+    axi_read_hold = 6;
+    fork
+      axi_read(REG_KEY_HI, data, read_response, read_completed);
+      begin
+        while (bus_taken_cycle == read_taken) begin
+          tick();
+        end
+        axi_write(REG_KEY_LO, value, 4'hF, write_response, write_completed);
+      end
+    join
+    axi_read_hold = -1;
+    if (!read_completed || read_response != RESP_OKAY || data != shadow.key_hi) begin
+      bench_error($sformatf("overlapped read of KEY_HI answered %b with %h", read_response, data));
+    end
+    if (!write_completed || write_response != RESP_OKAY) begin
+      bench_error($sformatf("overlapped write of KEY_LO answered %b", write_response));
+    end else begin
+      note_write(REG_KEY_LO, value, 4'hF);
+    end
+    check_config_registers("after overlapped accesses");
+  endtask
+
   task automatic test_idle();
     realtime start_time;
-    watchdog_cycles = 6000;
+    watchdog_cycles = 14000;
     program_streams('1);
     write_config(4'hF, 32'h1000_0000, 32'hEFFF_FFFF, 5'd12);
     tick(8);
@@ -1989,6 +2228,11 @@ module scu_tb;
     check_zero_counters("of an idle unit");
     check_config_registers("of an idle unit");
     exact_rows_pass();
+    for (int b = 0; b < 16; b++) begin
+      paused_pass(b);
+    end
+    check_counters();
+    overlapped_access();
   endtask
 
   // MAIN
