@@ -54,6 +54,14 @@ set_input_delay {*}$core_outside -max 100 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max 100 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
+# The wires between the south scan ports and the north slices' scan pins cross the whole die, about
+# 570 um, and a slice's clock pin comes its own insertion delay ahead of the mean arrival that the
+# ports count from, so these paths cannot meet a core cycle. In this mode they are false for setup,
+# and the shift mode times them at the shift clock. The proof of the top against its RTL (make
+# prove-top) holds scan_en at 0, where the RTL leaves scan_in unread, so scan_in reaches no other
+# output. scan_out has no function while scan_en is 0.
+set_false_path -setup -from $scan_inputs -to [get_pins -filter "direction == input" u_slice_*/scan_in[*]]
+set_false_path -setup -through [get_pins -filter "direction == output" u_slice_*/scan_out[*]] -to $scan_outputs
 
 # RESETS
 # rst_n and axi_rst_n are asserted asynchronously and released through a two-flop synchronizer of

@@ -16,19 +16,30 @@ TOP_KEEP_MIN_SIZE ?= 2000
 TOP_DONT_USE_CELLS := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
 
 # FLOORPLAN AND PLACEMENT SETTINGS
-# TOP_SPINE is the spine height in um, set from the first global route of the top. With the pins
-# spread evenly, 240 um overflowed at the west end by 16,553 (sum over gcells), 270 um by 1,753 and
-# 300 um by 161, the rest next to the spine corners and the north macros.
+# TOP_SPINE is the spine height in um, set from the global route of the placed top. With the pins
+# spread evenly and plain flops, 240 um overflowed at the west end by 16,553 (sum over gcells),
+# 270 um by 1,753 and 300 um by 161. The scan flops, placed as such, cover most M2 tracks over
+# their width, and at 300 um the west end then overflowed by 9,000. 330 um placed with none but
+# overflowed by 4,000 once the chains were stitched. At 350 um the global route after the clock tree
+# still overflowed by 850 next to the west slices' corners of the spine, where the drain storage of
+# those slices stands with their port registers, and 370 um leaves room for the chains, the clock
+# tree and the hold padding of the inputs.
 TOP_CHANNEL ?= 10
-TOP_SPINE ?= 300
+TOP_SPINE ?= 370
+# About 340 stream wires of a south slice leave its edge above the east spine macro and pass
+# between the two on their way west. A 4 um passage held 126 tracks with the M6 over the macro and
+# overflowed. 10 um holds about 320 besides the M6.
+TOP_MACRO_GAP ?= 10
 TOP_SIGNAL_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
 TOP_DENSITY ?= 0.55
-TOP_EDGE_FILL ?= 0.35
+# The port registers fill a fifth of their rows, which leaves M2 between the scan flops for the
+# streams that cross the west end and room for the hold padding of the inputs.
+TOP_EDGE_FILL ?= 0.2
 TOP_SPINE_STAGE := u_spine_retime*
 
 TOP_TARGETS := synth-top floorplan-top pdn-top place-top picture-top bumps-top ir-top \
-               check-floorplan-top check-floorplan-bad-top
+               check-floorplan-top check-floorplan-bad-top cts-top route-top eco-top final-top
 
 .PHONY: $(TOP_TARGETS)
 
@@ -62,21 +73,26 @@ $(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/synth/inputs.sha256
 # FLOORPLAN
 $(TOP_DIR)/floorplan/inputs.sha256: $(TOP_DIR)/synth/$(TOP).v flow/top/floorplan.tcl $(TOP_FUNC_SDC) \
                                     $(TOP_SLICE_LEF) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^) $(TOP_MACRO_LIBS),channel=$(TOP_CHANNEL) spine=$(TOP_SPINE))
+	$(call content_stamp,$(filter-out FORCE,$^) $(TOP_MACRO_LIBS),channel=$(TOP_CHANNEL) spine=$(TOP_SPINE) \
+	  macro_gap=$(TOP_MACRO_GAP))
 
 $(TOP_DIR)/floorplan/$(TOP).odb: $(TOP_DIR)/floorplan/inputs.sha256
 	$(call top_layout_env,$(@D)) NETLIST=$(TOP_DIR)/synth/$(TOP).v SDC_FILE=$(TOP_FUNC_SDC) \
-	CHANNEL_WIDTH=$(TOP_CHANNEL) SPINE_HEIGHT=$(TOP_SPINE) \
+	CHANNEL_WIDTH=$(TOP_CHANNEL) SPINE_HEIGHT=$(TOP_SPINE) MACRO_GAP=$(TOP_MACRO_GAP) \
 	$(call layout,flow/top/floorplan.tcl,$(@D)/floorplan.log)
 
 $(TOP_DIR)/floorplan/$(TOP).def: $(TOP_DIR)/floorplan/$(TOP).odb
 
 # POWER GRID
+# The port registers take the first 50 um of the spine, and only every fourth pair of M5 straps
+# stands in most of that band (WEST_BAND, um).
+TOP_WEST_BAND ?= 42
+
 $(TOP_DIR)/pdn/inputs.sha256: $(TOP_DIR)/floorplan/$(TOP).odb flow/top/pdn.tcl FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),west_band=$(TOP_WEST_BAND))
 
 $(TOP_DIR)/pdn/$(TOP).odb: $(TOP_DIR)/pdn/inputs.sha256
-	$(call top_layout_env,$(@D)) INPUT_DB=$(TOP_DIR)/floorplan/$(TOP).odb \
+	$(call top_layout_env,$(@D)) INPUT_DB=$(TOP_DIR)/floorplan/$(TOP).odb WEST_BAND=$(TOP_WEST_BAND) \
 	$(call layout,flow/top/pdn.tcl,$(@D)/pdn.log)
 
 $(TOP_DIR)/pdn/$(TOP).def: $(TOP_DIR)/pdn/$(TOP).odb
@@ -95,6 +111,112 @@ $(TOP_DIR)/place/$(TOP).odb: $(TOP_DIR)/place/inputs.sha256
 
 $(TOP_DIR)/place/$(TOP).def: $(TOP_DIR)/place/$(TOP).odb
 
+# BACK END
+# Clock tree, routing, ECO and the final database, each stage restarting from the database that the
+# one before saved. Setup is repaired at the slow corner and hold at the fast one, in sessions that
+# hold both. The spine macros have one view, which serves both corners.
+TOP_CTS_INPUT ?= $(TOP_DIR)/stitch/$(TOP).odb
+TOP_SLICE_FAST_LIB = $(SLICE_ABSTRACT)/scu_slice_fast.lib
+TOP_FAST_LIBS = $(call corner_libs,FF,$(LIB_SLOW) $(LIB_DRIVER)) $(filter-out $(TOP_SLICE_LIB),$(TOP_MACRO_LIBS)) \
+                $(TOP_SLICE_FAST_LIB)
+TOP_BACK_SCRIPTS := flow/common/libraries.tcl flow/top/clock.tcl
+
+# CLOCK TREE SETTINGS
+# Skew in ps over the whole tree, which keeps every port register within sign-off's 30 ps of the mean
+# arrival, and clock slew in ps at the slow corner, below sign-off's 60 ps at typical.
+TOP_CTS_MAX_SKEW ?= 25
+TOP_CTS_MAX_SLEW ?= 50
+TOP_SETUP_MARGIN ?= 5
+TOP_HOLD_MARGIN ?= 3
+TOP_AXI_DELAY_CELL := BUFx4_ASAP7_75t_L
+TOP_MACRO_CLOCK_CELL := BUFx12f_ASAP7_75t_L
+TOP_HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+top_back_env = $(call top_layout_env,$(1)) FAST_LIB_FILES="$(TOP_FAST_LIBS)" SDC_FILE=$(TOP_FUNC_SDC) \
+               SLICE_SLOW_LIB=$(TOP_SLICE_LIB) SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) \
+               SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_CELLS="$(TOP_HOLD_CELLS)" \
+               AXI_DELAY_CELL=$(TOP_AXI_DELAY_CELL)
+
+cts-top: $(TOP_DIR)/cts/$(TOP).odb
+
+$(TOP_DIR)/cts/inputs.sha256: $(TOP_CTS_INPUT) flow/top/cts.tcl $(TOP_BACK_SCRIPTS) $(TOP_FUNC_SDC) \
+                              $(TOP_SLICE_FAST_LIB) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^) $(TOP_SLICE_LIB),skew=$(TOP_CTS_MAX_SKEW) slew=$(TOP_CTS_MAX_SLEW) \
+	  delay=$(TOP_AXI_DELAY_CELL) $(TOP_MACRO_CLOCK_CELL) setup=$(TOP_SETUP_MARGIN) hold=$(TOP_HOLD_MARGIN) hold_cells=$(TOP_HOLD_CELLS) dont_use=$(TOP_DONT_USE_CELLS))
+
+$(TOP_DIR)/cts/$(TOP).odb: $(TOP_DIR)/cts/inputs.sha256
+	$(call top_back_env,$(@D)) INPUT_DB=$(TOP_CTS_INPUT) \
+	CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) \
+	MACRO_CLOCK_CELL=$(TOP_MACRO_CLOCK_CELL) \
+	$(call layout,flow/top/cts.tcl,$(@D)/cts.log)
+
+$(TOP_DIR)/cts/$(TOP).def: $(TOP_DIR)/cts/$(TOP).odb ;
+
+# ROUTE
+# Global routing keeps a quarter of every layer back for detailed routing, as at placement.
+TOP_LAYER_ADJUSTMENT ?= 0.25
+
+route-top: $(TOP_DIR)/route/$(TOP).odb
+
+$(TOP_DIR)/route/inputs.sha256: $(TOP_DIR)/cts/$(TOP).odb flow/top/route.tcl $(TOP_BACK_SCRIPTS) $(TOP_FUNC_SDC) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),layers=$(TOP_SIGNAL_LAYERS) clock=$(TOP_CLOCK_LAYERS) \
+	  adjustment=$(TOP_LAYER_ADJUSTMENT) setup=$(TOP_SETUP_MARGIN) hold=$(TOP_HOLD_MARGIN) hold_cells=$(TOP_HOLD_CELLS) \
+	  delay=$(TOP_AXI_DELAY_CELL))
+
+$(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.sha256
+	$(call top_back_env,$(@D)) INPUT_DB=$(TOP_DIR)/cts/$(TOP).odb \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
+	$(call layout,flow/top/route.tcl,$(@D)/route.log)
+
+$(TOP_DIR)/route/$(TOP).def $(TOP_DIR)/route/$(TOP).spef: $(TOP_DIR)/route/$(TOP).odb ;
+
+# ECO
+# The last violations on the extracted routes are repaired by script, with a hold margin of its own
+# that the extraction has no more to add to.
+TOP_ECO_ROUNDS ?= 3
+TOP_ECO_HOLD_MARGIN ?= 3
+
+eco-top: $(TOP_DIR)/eco/$(TOP).odb
+
+$(TOP_DIR)/eco/inputs.sha256: $(TOP_DIR)/route/$(TOP).odb $(TOP_DIR)/route/$(TOP).spef flow/top/eco.tcl \
+                              $(TOP_BACK_SCRIPTS) $(TOP_FUNC_SDC) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),rounds=$(TOP_ECO_ROUNDS) hold=$(TOP_ECO_HOLD_MARGIN) \
+	  hold_cells=$(TOP_HOLD_CELLS) delay=$(TOP_AXI_DELAY_CELL) layers=$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS))
+
+$(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.sha256
+	$(call top_back_env,$(@D)) INPUT_DB=$(TOP_DIR)/route/$(TOP).odb INPUT_SPEF=$(TOP_DIR)/route/$(TOP).spef \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+	ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	$(call layout,flow/top/eco.tcl,$(@D)/eco.log)
+
+$(TOP_DIR)/eco/$(TOP).def $(TOP_DIR)/eco/$(TOP).spef: $(TOP_DIR)/eco/$(TOP).odb ;
+
+# FINAL
+# The merged GDS takes the cells' layouts, the slices' own GDS and empty cells for the spine macros,
+# which the kit ships without a layout.
+TOP_FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+TOP_SLICE_GDS ?= $(SLICE_DIR)/final/$(SLICE).gds
+
+final-top: $(TOP_DIR)/final/$(TOP).gds $(TOP_DIR)/final/$(TOP).png
+
+$(TOP_DIR)/final/inputs.sha256: $(TOP_DIR)/eco/$(TOP).odb flow/top/final.tcl flow/common/libraries.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),fill=$(TOP_FILL_CELLS))
+
+$(TOP_DIR)/final/$(TOP).odb: $(TOP_DIR)/final/inputs.sha256
+	$(call top_layout_env,$(@D)) INPUT_DB=$(TOP_DIR)/eco/$(TOP).odb FILL_CELLS="$(TOP_FILL_CELLS)" \
+	$(call layout,flow/top/final.tcl,$(@D)/final.log)
+
+$(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/final/$(TOP).v: $(TOP_DIR)/final/$(TOP).odb ;
+
+$(TOP_DIR)/final/$(TOP).gds: $(TOP_DIR)/final/$(TOP).def flow/common/gds.py $(TOP_SLICE_GDS)
+	$(call stream_gds,$<,$(CELL_LEFS) $(TOP_MACRO_LEFS),$(CELL_GDS) $(TOP_SLICE_GDS),$@.next) 2>&1 | tee $(@D)/gds.log
+	mv -f $@.next $@
+
+$(TOP_DIR)/final/$(TOP).png: $(TOP_DIR)/final/$(TOP).def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(TOP_MACRO_LEFS)" \
+	DEF_FILE=$< IMAGE=$@ $(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit flow/top/picture.tcl \
+	2>&1 | tee $(@D)/picture.log
+
 # DROP ESTIMATE
 # The flow's own static drop from the bumps at the slow corner's supply; sign-off judges the real
 # figure from the workload. A slice counts 140 mW until its own run gives its power: 82 mW of cells
@@ -107,7 +229,7 @@ $(TOP_DIR)/ir/%.vsrc: $(TOP_DIR)/pdn/$(TOP).def scripts/bump_sources.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/bump_sources.tcl $< vsrc $* $(if $(filter VDD,$*),$(TOP_SUPPLY_VOLTS),0) > $@.next && mv -f $@.next $@
 
-$(TOP_DIR)/ir/ir.log: $(TOP_DIR)/place/$(TOP).odb flow/top/ir.tcl $(TOP_DIR)/ir/VDD.vsrc $(TOP_DIR)/ir/VSS.vsrc
+$(TOP_DIR)/ir/ir.log: $(TOP_DIR)/stitch/$(TOP).odb flow/top/ir.tcl $(TOP_DIR)/ir/VDD.vsrc $(TOP_DIR)/ir/VSS.vsrc
 	$(call top_layout_env,$(@D)) INPUT_DB=$< SDC_FILE=$(TOP_FUNC_SDC) IR_ACTIVITY=$(TOP_IR_ACTIVITY) \
 	SLICE_POWER_MW=$(TOP_SLICE_POWER_MW) SUPPLY_VOLTS=$(TOP_SUPPLY_VOLTS) \
 	VDD_SOURCES=$(TOP_DIR)/ir/VDD.vsrc VSS_SOURCES=$(TOP_DIR)/ir/VSS.vsrc \

@@ -47,31 +47,29 @@ if {![llength $straps]} {
 }
 
 # FEED POINTS
-# Bumps stand on one 50 um grid, the rail alternating by column (VDD at x = 25 + 100n, VSS at
-# x = 75 + 100n, rows at y = 25 + 50m), each a 20 um square inside the die. Every M9 strap of the
-# bump's net under it gets a point at the bump's centre height, so the current enters across the
-# whole bump.
+# Each rail has its own bumps on a 50 um grid, the VSS grid offset from the VDD grid by 25 um in x
+# and y (VDD at x, y = 25 + 50n, VSS at x, y = 50 + 50n), each a 20 um square inside the die. Every
+# M9 strap of the bump's net under it gets a point at the bump's centre height, so the current
+# enters across the whole bump.
 set pitch 50.0
 set bump_size 20.0
-set first 25.0
 set points [dict create VDD {} VSS {}]
 set half_bump [expr {$bump_size / 2}]
-for {set column 0} {$first + $column * $pitch + $half_bump <= $die_width} {incr column} {
-    set x [expr {$first + $column * $pitch}]
-    set net [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
-    for {set row 0} {$first + $row * $pitch + $half_bump <= $die_height} {incr row} {
-        set y [expr {$first + $row * $pitch}]
-        set found 0
-        foreach strap $straps {
-            lassign $strap strap_net low high bottom top
-            if {$strap_net ne $net || $low < $x - $half_bump || $high > $x + $half_bump} continue
-            if {$bottom > $y || $top < $y} continue
-            dict lappend points $net [list [expr {($low + $high) / 2}] $y]
-            incr found
-        }
-        if {!$found} {
-            puts stderr [format "bump_sources: no %s strap under the bump at (%.1f, %.1f)" $net $x $y]
-            exit 1
+foreach {net first} {VDD 25.0 VSS 50.0} {
+    for {set x $first} {$x + $half_bump <= $die_width} {set x [expr {$x + $pitch}]} {
+        for {set y $first} {$y + $half_bump <= $die_height} {set y [expr {$y + $pitch}]} {
+            set found 0
+            foreach strap $straps {
+                lassign $strap strap_net low high bottom top
+                if {$strap_net ne $net || $low < $x - $half_bump || $high > $x + $half_bump} continue
+                if {$bottom > $y || $top < $y} continue
+                dict lappend points $net [list [expr {($low + $high) / 2}] $y]
+                incr found
+            }
+            if {!$found} {
+                puts stderr [format "bump_sources: no %s strap under the bump at (%.1f, %.1f)" $net $x $y]
+                exit 1
+            }
         }
     }
 }

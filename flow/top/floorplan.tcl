@@ -61,7 +61,9 @@ place_macro -macro_name u_slice_3 -location [list $east_x 0] -orientation MX
 # Each descriptor pair keeps its address table and queue against its own slices, pins facing west
 # towards the drain retime. The pair stands 40 um west of the channel, where the descriptor logic
 # gathers the row events of both slices, because an event reads a table word and writes it back
-# within one cycle. Names sort by pair, so the first of each kind serves the north slices.
+# within one cycle. Names sort by pair, so the first of each kind serves the north slices. The macros
+# stand under the slices' stream pins, whose wires pass between them and the slice edge on their way
+# west, so MACRO_GAP leaves that passage room for them.
 proc macros_of {master} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -78,7 +80,7 @@ set table_height [expr {[$table_master getHeight] / double($dbu)}]
 set queue_width [expr {[$queue_master getWidth] / double($dbu)}]
 set queue_height [expr {[$queue_master getHeight] / double($dbu)}]
 set macro_spacing 8.0
-set macro_gap 4.0
+set macro_gap $::env(MACRO_GAP)
 set macro_x [expr {$slice_width - 40.0 - $table_width - $macro_spacing - $queue_width}]
 set queue_x [expr {$macro_x + $table_width + $macro_spacing}]
 place_macro -macro_name [lindex $tables 0] -orientation R0 \

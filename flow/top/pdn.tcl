@@ -23,16 +23,18 @@ add_pdn_stripe -grid top -layer M6 -width 0.16 -spacing 0.096 -pitch 10.8 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 
 # M8 and M9 carry power alone, from the bumps over the whole die. M8 alternates the rails every
-# 2.5 um, because it spreads each bump's current over the 100 um between the columns of its rail.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 2.0 -starts_with POWER
+# 2.5 um, because it spreads each bump's current over the 50 um between the columns of its rail.
+# Straps that run the width of the die need 1 um between them, so they are 1.5 um wide.
+add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0 -starts_with POWER
 
-# The bumps stand on one 50 um grid with the rail alternating by column (VDD at x = 25 + 100n, VSS
-# at x = 75 + 100n, rows at y = 25 + 50m), so each column's M9 straps run unbroken under bumps of a
-# single rail. M9 is at most 2 um wide, so five straps at a 4 um pitch fill each 20 um bump.
+# Each rail has its own bumps on a 50 um grid, the VSS grid offset from the VDD grid by 25 um in x
+# and y (VDD at x, y = 25 + 50n, VSS at x, y = 50 + 50n), so each column of bumps holds one rail and
+# its M9 straps run unbroken under them. M9 is at most 2 um wide, so five straps at a 4 um pitch
+# fill each 20 um bump.
 set strap_width 1.6
-foreach {net column} {VDD 25.0 VSS 75.0} {
+foreach {net column} {VDD 25.0 VSS 50.0} {
     foreach shift {-8.0 -4.0 0.0 4.0 8.0} {
-        add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_width -pitch 100.0 \
+        add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_width -pitch 50.0 \
             -offset [expr {$column + $shift}]
     }
 }
@@ -68,6 +70,24 @@ foreach bterm [$block getBTerms] {
                 [expr {[$box xMin] - 100}] [expr {[$box yMin] - 100}] [expr {[$box xMax] + 100}] [expr {[$box yMax] + 100}]]
         }
     }
+}
+
+# The memory-side port registers stand in the first WEST_BAND um of the spine, where every
+# horizontal track of M2 to M6 is taken by the streams. Each M5 strap there drops a via stack from
+# M2 to M5 on every rail and closes M3 and M4 tracks across the whole spine, so the band keeps only
+# every fourth pair of straps (21.6 um apart). Without any, its rails sagged to nothing.
+set dbu [$block getDbUnitsPerMicron]
+set spine_low [[[$block findInst u_slice_2] getBBox] yMax]
+set spine_high [[[$block findInst u_slice_0] getBBox] yMin]
+set m5 [[ord::get_db_tech] findLayer M5]
+set band_end [expr {round($::env(WEST_BAND) * $dbu)}]
+set left 0
+for {set kept 11.0} {$kept * $dbu < $band_end} {set kept [expr {$kept + 21.6}]} {
+    lappend keepouts [odb::dbObstruction_create $block $m5 $left $spine_low [expr {round($kept * $dbu)}] $spine_high]
+    set left [expr {round(($kept + 0.5) * $dbu)}]
+}
+if {$left < $band_end} {
+    lappend keepouts [odb::dbObstruction_create $block $m5 $left $spine_low $band_end $spine_high]
 }
 pdngen
 foreach keepout $keepouts {

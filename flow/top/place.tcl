@@ -9,6 +9,31 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SCAN FLOPS
+# The flops take their SDFH twins before placement, so that placement sees their width and pins.
+# Swapped after placement, where the chains are stitched, they overflowed the crowded west end of
+# the spine. SE joins scan_en once the cells are placed, and SI stays open until stitching, since a
+# shared tie or the unbuffered scan_en would only mislead placement. The reset synchronizers keep
+# their flops with a clear, which have no twin.
+set db [ord::get_db]
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> drive threshold]} continue
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+        lappend nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold] $name]
+    foreach {pin net} $nets {
+        if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
+    }
+    lappend scan_flops $scan_flop
+}
+global_connect
+puts "swapped [llength $scan_flops] flops for their scan twins"
+
 # REGISTER PLACEMENT
 # The memory-side port registers are packed against the west edge next to their pins, and the
 # mid-spine stage is packed in the middle of the spine level with the registers that feed it.
@@ -183,6 +208,10 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+set scan_enable [$block findNet scan_en]
+foreach scan_flop $scan_flops {
+    [$scan_flop findITerm SE] connect $scan_enable
+}
 
 # SIZE
 # Utilization counts the top's own cells, taps included, over the rows of the spine and channels.
@@ -259,7 +288,8 @@ write_db $out_dir/scu_top.odb
 write_def $out_dir/scu_top.def
 
 # CONGESTION
-# One global route, only to read the overflow that sets the spine height.
+# One global route, only to read the overflow that sets the spine height. scan_en is left out, since
+# it gets its buffer tree when the chains are stitched.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
-global_route -allow_congestion -verbose -congestion_report_file $out_dir/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $out_dir/congestion.rpt -skip_large_fanout_nets 1000
