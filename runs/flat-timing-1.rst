@@ -7,8 +7,8 @@ setup WNS -552.6 ps) and the top of top-route-2, whose tree was built on the
 views written from that slice. The top's final stage adds fillers alone, so
 its parasitics are those of its ECO stage. An earlier run with
 ``FLAT_STAGE=route``, on a top built with the views of the placed slice,
-gives the before column at the end. The commit is filled in by the
-integrator.
+gives the before column at the end. The scripts are those of commit
+ede1f77.
 
 How the session is built
 ------------------------

@@ -2,8 +2,8 @@ top-route-1: west end of the spine, clock tree and first routed top
 =====================================================================
 
 `make route-top`, then the ECO and final stages, at 4 threads, with the slice
-abstract of the placed slice (no insertion delay in its model). The commit is
-filled in by the integrator.
+abstract of the placed slice (no insertion delay in its model). The flow
+was an earlier state of the one committed in c573fb9.
 
 .. image:: top-route-1.png
 

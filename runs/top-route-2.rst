@@ -3,7 +3,8 @@ top-route-2: top balanced to the routed slice
 
 `make final-top` at 4 threads from a new synthesis, with the slice's views
 written from its final database, spine 370 um, and the stitched top as the
-clock tree's input. The commit is filled in by the integrator.
+clock tree's input. The flow is that of commit c573fb9, except the west
+band's grid, which keeps every fourth M5 strap pair only since this run.
 
 .. image:: top-route-2.png
 
