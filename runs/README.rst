@@ -80,3 +80,113 @@ A dash means the stage was not reached in that run.
      - see record
      - \-
      - see record
+   * - `scan-stitch-1 <scan-stitch-1.rst>`_
+     - both
+     - c6dece4
+     - scan stitch, placement parasitics
+     - 16.7 / 42.5
+     - 0.0 / 0.0
+     - 19.8 / -7.7 (ideal clocks)
+     - \-
+     - \-
+     - see record
+   * - `slice-route-1 <slice-route-1.rst>`_
+     - scu_slice
+     - 25d7e15
+     - clock tree, routing stopped
+     - see record
+     - see record
+     - see record
+     - see record
+     - 10,311
+     - see record
+   * - `slice-route-2 <slice-route-2.rst>`_
+     - scu_slice
+     - 81a123d
+     - routed
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+   * - `slice-route-3 <slice-route-3.rst>`_
+     - scu_slice
+     - 81a123d
+     - routed
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+   * - `slice-route-4 <slice-route-4.rst>`_
+     - scu_slice
+     - 81a123d
+     - routed
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+   * - `slice-route-5 <slice-route-5.rst>`_
+     - scu_slice
+     - 81a123d
+     - final, GDS, views
+     - -552.6
+     - -314,553
+     - 5.4
+     - see record
+     - 3,365
+     - 18,021
+   * - `slice-route-6 <slice-route-6.rst>`_
+     - scu_slice
+     - 81a123d
+     - final, GDS, views
+     - -416.2
+     - -369,290
+     - 6.7
+     - see record
+     - 0 routed, 2,536 final
+     - see record
+   * - `slice-signoff-1 <slice-signoff-1.rst>`_
+     - scu_slice
+     - e47edef
+     - whole sign-off on slice-route-5
+     - -536.4 (SS)
+     - see record
+     - 3.7 (FF)
+     - \-
+     - 3,875
+     - 17,825
+   * - `top-route-1 <top-route-1.rst>`_
+     - scu_top
+     - c573fb9
+     - final, GDS
+     - see record
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+   * - `top-route-2 <top-route-2.rst>`_
+     - scu_top
+     - c573fb9
+     - final, GDS
+     - -144.9
+     - -39,369
+     - 10.9 / 2.4 (FF)
+     - 1,289
+     - 0
+     - see record
+   * - `flat-timing-1 <flat-timing-1.rst>`_
+     - both
+     - ede1f77
+     - flat timing of the final stages
+     - -144.3 top, -552.6 in slices
+     - \-
+     - 2.4 (FF)
+     - \-
+     - \-
+     - \-
