@@ -48,6 +48,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
 
+# PORTS HELD BY THE INTERFACE
+# Each write beat is 128 bytes, so the low seven bits of its byte address are 0.
+[[allow]]
+what = "constant_output"
+names = ["mem_wr_addr[0]", "mem_wr_addr[1]", "mem_wr_addr[2]", "mem_wr_addr[3]", "mem_wr_addr[4]", "mem_wr_addr[5]", "mem_wr_addr[6]", "mem_wr_addr[38]", "mem_wr_addr[39]", "mem_wr_addr[40]", "mem_wr_addr[41]", "mem_wr_addr[42]", "mem_wr_addr[43]", "mem_wr_addr[44]", "mem_wr_addr[76]", "mem_wr_addr[77]", "mem_wr_addr[78]", "mem_wr_addr[79]", "mem_wr_addr[80]", "mem_wr_addr[81]", "mem_wr_addr[82]", "mem_wr_addr[114]", "mem_wr_addr[115]", "mem_wr_addr[116]", "mem_wr_addr[117]", "mem_wr_addr[118]", "mem_wr_addr[119]", "mem_wr_addr[120]"]
+reason = "mem_wr_addr is the byte address of a 128-byte write beat, so bits 6 to 0 of each stream are always 0"
+
+# Registers are 32-bit words, so the register bus ignores the byte offset.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register and table word is 32 bits wide and word-aligned, so address bits 1 and 0 select nothing"
+
 # PORTS OUTSIDE THE LOCKED BUDGETS
 [[timing.port]]
 name = "scan_*"
