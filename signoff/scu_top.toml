@@ -48,6 +48,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
 
+# CROSSINGS
+# The resets are asserted asynchronously and released through the two-flop synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.stage_first", "u_reset_core.stage_second"]
+modes = ["func"]
+reason = "rst_n clears the core reset synchronizer at once and is released through its two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_reset_axi.stage_first", "u_reset_axi.stage_second"]
+modes = ["func"]
+reason = "axi_rst_n clears the register reset synchronizer at once and is released through its two stages"
+
+# The func SDC takes the scan inputs into the slices off setup, which makes them asynchronous here.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only the scan flops' SI pins, which scan_en = 0 deselects in this mode; the proof against the RTL with scan_en at 0, where the RTL leaves scan_in unread, shows it reaches no other output"
+
 # PORTS HELD BY THE INTERFACE
 # Each write beat is 128 bytes, so the low seven bits of its byte address are 0.
 [[allow]]
