@@ -1,4 +1,4 @@
-include = "signoff/scu_top.limits.toml"
+include = ["signoff/scu_top.limits.toml", "signoff/scu_top.bumps.toml"]
 design = "designs/scu_top.json"
 patience = 3
 # CLOCKS
@@ -18,6 +18,13 @@ sdc = ["constraints/scu_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/scu_top.shift.sdc"]
+
+# POWER SOURCES
+# signoff/scu_top.bumps.toml holds the bumps as feed points on the M9 straps. make bumps-top writes
+# it from the power grid's DEF, and the committed copy must equal the built one.
+[[rebuilt]]
+committed = "signoff/scu_top.bumps.toml"
+built = "build/scu_top/pdn/bump_sources.toml"
 
 # MACROS
 [[macro]]
