@@ -190,3 +190,23 @@ A dash means the stage was not reached in that run.
      - \-
      - \-
      - \-
+   * - `top-route-3 <top-route-3.rst>`_
+     - both
+     - b658a9b
+     - final, GDS, from an empty folder
+     - -81.0 (top), -416.2 (slice)
+     - see record
+     - 8.2 (FF)
+     - 5,505
+     - 0 (top), 2,536 (slice)
+     - see record
+   * - `top-signoff-1 <top-signoff-1.rst>`_
+     - scu_top
+     - b658a9b
+     - whole sign-off on top-route-2, partly judged
+     - -140.8 (SS)
+     - see record
+     - met
+     - \-
+     - not judged
+     - \-
