@@ -339,7 +339,7 @@ define ci_lane
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
 	for step in $(1); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$step $(3) > $(CI_LOGS)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "ci step $$step passed in $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    failed=$$((failed + 1)); echo "ci step $$step FAILED in $$(( $$(date +%s) - start )) s"; \
@@ -351,7 +351,7 @@ endef
 .PHONY: ci ci-function ci-flow
 
 ci-function:
-	$(call ci_lane,$(CI_FUNCTION_STEPS),function)
+	$(call ci_lane,$(CI_FUNCTION_STEPS),function,THREADS=4)
 
 ci-flow:
 	$(call ci_lane,$(CI_FLOW_STEPS),flow)
