@@ -23,8 +23,9 @@ views and GDS of slice-route-6 and the slice's report of slice-signoff-1.
    * - check
      - result
    * - lock, size, placement, design, grid, equiv, rtl, bench, parasitics,
-       corners
-     - pass (equiv and rtl with scan_en = 0)
+       corners, coverage, power
+     - pass (equiv and rtl with scan_en = 0; power from the workload run
+       without cell delays, the slices counted by their views only)
    * - structure
      - pass with the 32 listed ports
    * - crossings
@@ -39,8 +40,7 @@ views and GDS of slice-route-6 and the slice's report of slice-signoff-1.
        min_period on each slice's clock pin -416 ps at SS, -213 ps at TT,
        -110 ps at FF, which the slice's view carries from the slice's own
        setup miss; hold passes
-   * - coverage, mutants, gatesim, clocks, routing, drc, lvs, power, ir,
-       exceptions, levels
+   * - mutants, gatesim, clocks, routing, drc, lvs, ir, exceptions, levels
      - not judged before the session ended
 
 The second run's bench and coverage used the bench before commit cdb71af;
