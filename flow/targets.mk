@@ -115,11 +115,16 @@ $(TARGETS_DIR)/sim/%.window: $(TARGETS_DIR)/sim/%.vcd ;
 TARGETS_PARTIAL_IDLE := u_slice_1 u_slice_2 u_slice_3
 TARGETS_SRAM = python3 scripts/targets/sram_enables.py --scope $(TARGETS_SCOPE) --macros $(shell expr 2 \* $(SLICE_BANKS))
 
-targets-sram: $(TARGETS_DIR)/sim/partial.vcd $(TARGETS_DIR)/sim/idle.vcd
+# Each run is judged from reset to the end of its activity window. The idle run goes on with
+# traffic after its window, and that part is not idle.
+targets-sram: $(TARGETS_DIR)/sim/partial.vcd $(TARGETS_DIR)/sim/idle.vcd \
+              $(TARGETS_DIR)/sim/partial.window $(TARGETS_DIR)/sim/idle.window
 	status=0; \
-	$(TARGETS_SRAM) --vcd $(word 1,$^) --run partial --slices $(TARGETS_PARTIAL_IDLE) \
+	read begin end < $(word 3,$^); \
+	$(TARGETS_SRAM) --vcd $(word 1,$^) --run partial --slices $(TARGETS_PARTIAL_IDLE) --end-ns $$end \
 	  | tee $(TARGETS_DIR)/sram_partial.log || status=1; \
-	$(TARGETS_SRAM) --vcd $(word 2,$^) --run idle --slices $(TARGETS_SLICES) \
+	read begin end < $(word 4,$^); \
+	$(TARGETS_SRAM) --vcd $(word 2,$^) --run idle --slices $(TARGETS_SLICES) --end-ns $$end \
 	  | tee $(TARGETS_DIR)/sram_idle.log || status=1; \
 	exit $$status
 
@@ -234,8 +239,9 @@ targets-bad-sram: $(TARGETS_DIR)/sim/idle.vcd $(TARGETS_DIR)/sim/idle.window
 	read begin end < $(word 2,$^); \
 	python3 tests/cases/targets_bad_vcd.py --vcd $< --out $(TARGETS_BAD_DIR)/idle.vcd --at-ns $$begin \
 	  --scope $(TARGETS_SCOPE).u_slice_2.u_row_buffer.g_bank[5].g_macro[1].u_sram.g_128x64.u_macro
+	read begin end < $(word 2,$^); \
 	$(call targets_expect_fail,$(TARGETS_SRAM) --vcd $(TARGETS_BAD_DIR)/idle.vcd --run idle \
-	  --slices $(TARGETS_SLICES) | tee $(TARGETS_BAD_DIR)/sram.log,$(TARGETS_BAD_DIR)/sram.log,\
+	  --slices $(TARGETS_SLICES) --end-ns $$end | tee $(TARGETS_BAD_DIR)/sram.log,$(TARGETS_BAD_DIR)/sram.log,\
 	  ^FAIL.idle:.2.SRAM.enable.toggles)
 
 targets-bad-power: $(TARGETS_POWER_DIR)/$(TOP).tsv $(TARGETS_POWER_DIR)/$(SLICE).tsv

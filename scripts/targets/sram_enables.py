@@ -5,13 +5,13 @@ import sys
 import vcd
 
 
-def edges(changes, after_ps):
-    """Counts changes between 0 and 1 later than after_ps."""
+def edges(changes, after_ps, until_ps):
+    """Counts changes between 0 and 1 later than after_ps and not later than until_ps."""
     count = 0
     previous = None
     for time, text in changes:
         if text in ("0", "1"):
-            if previous is not None and text != previous and time > after_ps:
+            if previous is not None and text != previous and after_ps < time <= until_ps:
                 count += 1
             previous = text
     return count
@@ -28,7 +28,10 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["wclk", "rclk"])
     parser.add_argument("--macros", type=int, required=True, help="macros in each slice")
     parser.add_argument("--reset", default="rst_n", help="active-low reset port of the slice")
+    parser.add_argument("--end-ns", type=float, required=True,
+                        help="end of the run's activity window; later traffic of the run is not judged")
     args = parser.parse_args()
+    end_ps = round(args.end_ns * 1000)
 
     # SIGNALS
     with open(args.vcd) as handle:
@@ -71,6 +74,11 @@ def main():
             failures.append(f"{slice_name}: {args.reset} never released")
             continue
         release[slice_name] = rises[-1]
+        if release[slice_name] >= end_ps:
+            failures.append(f"{slice_name}: {args.reset} released at {release[slice_name] / 1000:.3f} ns,"
+                            f" not before the window's end at {args.end_ns:.3f} ns")
+    if end_ps > last_ps:
+        failures.append(f"the window ends at {args.end_ns:.3f} ns, after the dump's end at {last_ps / 1000:.3f} ns")
     for slice_name in args.slices:
         macros = {path for name, kind, path, pin, signal in watched if name == slice_name and kind == "enable"}
         if len(macros) != args.macros:
@@ -90,23 +98,23 @@ def main():
     offenders = []
     for slice_name, kind, path, pin, signal in watched:
         if kind == "enable":
-            count = edges(signal.changes, release[slice_name])
+            count = edges(signal.changes, release[slice_name], end_ps)
             enable_toggles += count
             if count:
                 offenders.append(f"{path[len(args.scope) + 1:]}.{pin} {count}")
         elif path in enable_paths:
-            times = [time for time, text in signal.changes if text in ("0", "1")]
+            times = [time for time, text in signal.changes if text in ("0", "1") and time <= end_ps]
             last_clock_ps = max([last_clock_ps] + times[-1:])
     for slice_name in args.slices:
         print(f"{args.run}: {slice_name} out of reset at {release[slice_name] / 1000:.3f} ns,"
-              f" dump ends at {last_ps / 1000:.3f} ns")
+              f" judged until the window's end at {args.end_ns:.3f} ns, dump ends at {last_ps / 1000:.3f} ns")
     print(f"{args.run}: last macro clock edge ({', '.join(args.clocks)}) in the idle slices at"
           f" {last_clock_ps / 1000:.3f} ns")
     for text in offenders[:10]:
         print(f"{args.run}: toggled {text}")
     verdict = "PASS" if enable_toggles == 0 else "FAIL"
     print(f"{verdict} {args.run}: {enable_toggles} SRAM enable toggles ({', '.join(args.enables)}) on"
-          f" {args.macros * len(args.slices)} macros of idle slices {' '.join(args.slices)} after reset, none allowed")
+          f" {args.macros * len(args.slices)} macros of idle slices {' '.join(args.slices)} from reset to the window's end, none allowed")
     sys.exit(0 if verdict == "PASS" else 1)
 
 
