@@ -207,10 +207,12 @@ conflicts a beat moves one stage per cycle.
    * - 7
      - ``scu_crossbar``
      - grant: each bank takes its lowest pending lane, the others retry in
-       the next cycle. Write guard.
+       the next cycle. Write guard. The grants and the head's lanes are
+       registered.
    * - 8
      - ``scu_row_buffer``
-     - SRAM write registers (enable, address and data per bank)
+     - SRAM write registers (enable, address and data per bank), loaded
+       through an AND-OR of the stage 7 registers
    * - 9
      - macro
      - write captured
@@ -292,7 +294,9 @@ Row (b, u, count) leaves as beats k = 0 to ceil(count / 16) - 1, one per
 cycle while the slice holds an out credit. Each beat reads word {b, k} of
 macro u in every bank in one cycle, rotates the 16 words back by b (element j
 of the beat comes from bank (j + b) mod 16) and registers the result on
-``out_*``. Bit j of ``out_mask`` is set when 16k + j < count, and
+``out_*``. Each bank's buffer is selected next to its macros by its own copy
+of the select register, and the rotation is set by a one-hot register per
+output lane, so that no select net spans the slice. Bit j of ``out_mask`` is set when 16k + j < count, and
 ``out_last`` marks the last beat. A full row leaves in 8 beats back to back.
 
 Write guard. A buffer is free while its old row is still being read, so the
@@ -323,6 +327,14 @@ lowest-numbered pending lane of the head entry that passes the write guard.
 Granted lanes leave, and the head entry pops when all its lanes are granted.
 Beats are written in order, so the next entry waits. At most ``BANKS``
 survivors are written per cycle.
+
+Stage 7 registers each bank's grant as a one-hot lane vector, together with
+the data, word, buffer and phase of every lane of the head. Each bank's write
+data, word and buffer are an AND-OR of these registers in front of the stage 8
+registers, so the data select takes no part in the arbitration cycle and no
+cycle changes. The bank of every lane is decoded when its entry becomes the
+head. A beat's element data enters the crossbar queue in the cycle after
+stage 4 passes it on, one cycle ahead of its addresses.
 
 
 Queues and credits
@@ -728,8 +740,10 @@ wire is what fits. These enable registers are forced on while their domain's
 synchronized reset is asserted, so that a synchronous reset reaches the
 registers behind a closed gate. Stage 0's ``in_valid`` register and the root
 enable register run on the ungated clock, so a beat that arrives at a sleeping
-slice wakes it. Stage 0's data registers are gated by ``in_valid`` straight
-from the port, which the top drives from a register.
+slice wakes it. Stage 0's data and configuration registers run on the
+ungated clock without an enable and capture in every cycle, and the beat
+valid marks the cycles that carry a beat. No gate takes its enable from a
+port.
 
 At least 90% of the registers of each level must sit behind a clock gate,
 counted on the synthesized netlist. An idle or disabled slice toggles no SRAM

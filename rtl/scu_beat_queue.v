@@ -23,7 +23,7 @@ module scu_beat_queue (
   output wire [15:0]   head_nonzero,
   output wire          head_last,
   output wire          head_pass,
-  output reg  [1023:0] head_data,
+  output reg  [1023:0] popped_data,        // data of the beat popped at the last edge
   output wire [15:0]   head_survive,
   output wire [63:0]   head_digit,
   output wire [63:0]   head_rank,
@@ -46,6 +46,7 @@ module scu_beat_queue (
   reg  [3:0]              data_pointer;
   reg  [3:0]              write_pointer;
   reg  [3:0]              read_pointer;
+  reg  [16*BEAT_QUEUE_DEPTH-1:0] popped_select;  // last cycle's read_pointer, one-hot, one copy per lane
   reg  [3:0]              read_next;
   reg  [3:0]              occupancy;
   reg  [3:0]              occupancy_next;
@@ -54,6 +55,7 @@ module scu_beat_queue (
   wire [LANE_BITS-1:0]    push_lanes;
   wire [CONTROL_BITS-1:0] push_control;
   integer                 index;
+  integer                 lane;
 
   function automatic [3:0] advance(input [3:0] pointer);
     if (pointer == 4'(BEAT_QUEUE_DEPTH - 1))
@@ -121,20 +123,36 @@ module scu_beat_queue (
     end
   end
 
+  // DATA SELECT
+  // A popped beat's element data is read in the cycle after the pop, through
+  // a registered decode of read_pointer with one copy per lane. This keeps the
+  // pop and a single decode for all 10,240 storage bits off the path. The
+  // entry is not written again before its credit comes back.
+  genvar copy;
+  generate
+    for (copy = 0; copy < 16; copy = copy + 1) begin : g_popped_select
+      always @(posedge clk_root) begin
+        popped_select[BEAT_QUEUE_DEPTH*copy +: BEAT_QUEUE_DEPTH] <= BEAT_QUEUE_DEPTH'(1) << read_pointer;
+      end
+    end
+  endgenerate
+
   always @(posedge clk) begin
     fill_gate_enable <= reset | (occupancy_next != 4'd0);
   end
 
   // READ SELECTION
   always @(*) begin
-    head_data = 1024'b0;
+    popped_data = 1024'b0;
     head_lanes = {LANE_BITS{1'b0}};
     second_control = {CONTROL_BITS{1'b0}};
     for (index = 0; index < BEAT_QUEUE_DEPTH; index = index + 1) begin
-      if (read_pointer == index[3:0]) begin
-        head_data = head_data | data_entry[index];
-        head_lanes = head_lanes | lane_entry[index];
+      for (lane = 0; lane < 16; lane = lane + 1) begin
+        if (popped_select[BEAT_QUEUE_DEPTH*lane + index])
+          popped_data[64*lane +: 64] = popped_data[64*lane +: 64] | data_entry[index][64*lane +: 64];
       end
+      if (read_pointer == index[3:0])
+        head_lanes = head_lanes | lane_entry[index];
       if (read_next == index[3:0])
         second_control = second_control | control_entry[index];
     end
@@ -172,7 +190,8 @@ module scu_beat_queue (
       data_count <= data_count + {3'd0, data_write} - {3'd0, pop};
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(data_write && !pop && data_count == BEAT_QUEUE_DEPTH[3:0]));
+  // Also at a pop, because the popped entry is read after the edge.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(data_write && data_count == BEAT_QUEUE_DEPTH[3:0]));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && occupancy == BEAT_QUEUE_DEPTH[3:0]));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && !head_valid));
 

@@ -38,7 +38,7 @@ module scu_crossbar #(
   output reg  [BANKS-1:0]            grant_buffer,
   output reg  [BANKS*PHASE_BITS-1:0] grant_phase,
   output reg  [BANKS*7-1:0]          grant_word,
-  output reg  [BANKS*64-1:0]         grant_data,
+  output reg  [BANKS*64-1:0]         grant_data,      // from stage 7 registers through AND-OR only
   output reg  [BANKS-1:0]            write_gate_enable,
   output wire          busy
 );
@@ -65,6 +65,9 @@ module scu_crossbar #(
   wire [ENTRY_BITS-1:0] push_entry;
   reg  [ENTRY_BITS-1:0] head_entry;        // registered copy of the head's addresses
   reg  [ENTRY_BITS-1:0] head_entry_next;
+  reg  [16*BANKS-1:0]   head_target;       // one-hot bank per lane, bit BANKS*lane+bank
+  reg  [16*BANKS-1:0]   head_target_next;
+  reg  [16*BANKS-1:0]   incoming_target;
   reg  [15:0]           pending_next;
   reg  [15:0]           stay_blocked_next;
   reg  [15:0]           read_blocked_next;
@@ -104,11 +107,15 @@ module scu_crossbar #(
   reg                   conflict;
   reg                   pop;
   reg  [BANKS-1:0]      grant_any;
-  reg  [BANKS-1:0]      grant_buffer_next;
-  reg  [BANKS*PHASE_BITS-1:0] grant_phase_next;
-  reg  [BANKS*7-1:0]    grant_word_next;
-  reg  [BANKS*64-1:0]   grant_data_next;
-  reg  [3:0]            lane_bank;
+  reg  [16*PHASE_BITS-1:0] head_phase;
+
+  // Stage 7 registers
+  reg  [16*BANKS-1:0]   grant_lanes;       // grant[bank] at bits 16*bank+15 to 16*bank
+  reg  [16*BANKS-1:0]   grant_lanes_next;
+  reg  [1023:0]         lane_data;
+  reg  [111:0]          lane_word;
+  reg  [15:0]           lane_buffer;
+  reg  [16*PHASE_BITS-1:0] lane_phase;
   wire                  stage_clk;
   integer               lane;
   integer               bank;
@@ -117,9 +124,10 @@ module scu_crossbar #(
   assign push_entry = {compact_marker, compact_word, compact_buffer, compact_bank};
 
   // QUEUE STORAGE
-  // Element data arrives from the beat queue when stage 4 sends the beat, two
-  // cycles ahead of its addresses. The stage 4 credit keeps at most four beats
-  // between the two writes and the head, so the entry is always free.
+  // Element data arrives from the beat queue in the cycle after stage 4 sends
+  // the beat, one cycle ahead of its addresses. The stage 4 credit keeps at
+  // most four beats between the two writes and the head, so the entry is
+  // always free.
   genvar entry;
   generate
     for (entry = 0; entry < XBAR_QUEUE_DEPTH; entry = entry + 1) begin : g_entry
@@ -222,27 +230,13 @@ module scu_crossbar #(
   always @(*) begin
     granted = 16'b0;
     grant_any = {BANKS{1'b0}};
-    grant_buffer_next = {BANKS{1'b0}};
-    grant_phase_next = {BANKS*PHASE_BITS{1'b0}};
-    grant_word_next = {BANKS*7{1'b0}};
-    grant_data_next = {BANKS*64{1'b0}};
     for (bank = 0; bank < BANKS; bank = bank + 1) begin
-      for (lane = 0; lane < 16; lane = lane + 1) begin
-        lane_bank = head_bank[4*lane +: 4];
-        request[bank][lane] = eligible[lane] & (BANK_BITS'(lane_bank) == BANK_BITS'(bank));
-      end
+      for (lane = 0; lane < 16; lane = lane + 1)
+        request[bank][lane] = eligible[lane] & head_target[BANKS*lane + bank];
       grant[bank] = request[bank] & (~request[bank] + 16'd1);
+      grant_lanes_next[16*bank +: 16] = grant[bank];
       granted = granted | grant[bank];
       grant_any[bank] = |request[bank];
-      for (lane = 0; lane < 16; lane = lane + 1) begin
-        lane_bank = head_bank[4*lane +: 4];
-        if (grant[bank][lane]) begin
-          grant_buffer_next[bank] = grant_buffer_next[bank] | head_buffer[lane];
-          grant_phase_next[PHASE_BITS*bank +: PHASE_BITS] = grant_phase_next[PHASE_BITS*bank +: PHASE_BITS] | PHASE_BITS'({4'b0000, lane_bank} >> BANK_BITS);
-          grant_word_next[7*bank +: 7] = grant_word_next[7*bank +: 7] | head_word[7*lane +: 7];
-          grant_data_next[64*bank +: 64] = grant_data_next[64*bank +: 64] | head_data[64*lane +: 64];
-        end
-      end
     end
     remaining = pending & ~granted;
   end
@@ -254,10 +248,8 @@ module scu_crossbar #(
   always @(*) begin
     conflict = 1'b0;
     for (bank = 0; bank < BANKS; bank = bank + 1) begin
-      for (lane = 0; lane < 16; lane = lane + 1) begin
-        lane_bank = head_bank[4*lane +: 4];
-        same_bank[lane] = pending[lane] & (BANK_BITS'(lane_bank) == BANK_BITS'(bank));
-      end
+      for (lane = 0; lane < 16; lane = lane + 1)
+        same_bank[lane] = pending[lane] & head_target[BANKS*lane + bank];
       conflict = conflict | ((same_bank & (same_bank - 16'd1)) != 16'b0);
     end
     pop = head_valid & ((pending & blocked) == 16'b0) & !conflict;
@@ -310,14 +302,19 @@ module scu_crossbar #(
       incoming_entry = push_entry;
       incoming_lanes = compact_lane_valid;
     end
+    for (lane = 0; lane < 16; lane = lane + 1)
+      for (bank = 0; bank < BANKS; bank = bank + 1)
+        incoming_target[BANKS*lane + bank] = incoming_entry[4*lane +: BANK_BITS] == BANK_BITS'(bank);
     head_load = !head_valid || pop;
     head_entry_next = head_load ? incoming_entry : head_entry;
+    head_target_next = head_load ? incoming_target : head_target;
     pending_next = head_load ? incoming_lanes : remaining;
   end
 
   always @(posedge clk_root) begin
-    pending    <= pending_next;
-    head_entry <= head_entry_next;
+    pending     <= pending_next;
+    head_entry  <= head_entry_next;
+    head_target <= head_target_next;
   end
 
   always @(posedge clk_root) begin
@@ -355,11 +352,37 @@ module scu_crossbar #(
     .clk_out     (stage_clk)
   );
 
+  // The grants and the head's lanes are registered, and the bank outputs are
+  // formed from them after the edge. The data select then takes no part in
+  // the arbitration cycle, and the outputs keep their cycle.
+  always @(*) begin
+    for (lane = 0; lane < 16; lane = lane + 1)
+      head_phase[PHASE_BITS*lane +: PHASE_BITS] = PHASE_BITS'({4'b0000, head_bank[4*lane +: 4]} >> BANK_BITS);
+  end
+
   always @(posedge stage_clk) begin
-    grant_buffer <= grant_buffer_next;
-    grant_phase  <= grant_phase_next;
-    grant_word   <= grant_word_next;
-    grant_data   <= grant_data_next;
+    grant_lanes <= grant_lanes_next;
+    lane_data   <= head_data;
+    lane_word   <= head_word;
+    lane_buffer <= head_buffer;
+    lane_phase  <= head_phase;
+  end
+
+  // BANK OUTPUTS
+  always @(*) begin
+    grant_buffer = {BANKS{1'b0}};
+    grant_phase = {BANKS*PHASE_BITS{1'b0}};
+    grant_word = {BANKS*7{1'b0}};
+    grant_data = {BANKS*64{1'b0}};
+    for (bank = 0; bank < BANKS; bank = bank + 1) begin
+      for (lane = 0; lane < 16; lane = lane + 1) begin
+        grant_buffer[bank] = grant_buffer[bank] | (grant_lanes[16*bank + lane] & lane_buffer[lane]);
+        grant_phase[PHASE_BITS*bank +: PHASE_BITS] = grant_phase[PHASE_BITS*bank +: PHASE_BITS]
+                                                   | ({PHASE_BITS{grant_lanes[16*bank + lane]}} & lane_phase[PHASE_BITS*lane +: PHASE_BITS]);
+        grant_word[7*bank +: 7] = grant_word[7*bank +: 7] | ({7{grant_lanes[16*bank + lane]}} & lane_word[7*lane +: 7]);
+        grant_data[64*bank +: 64] = grant_data[64*bank +: 64] | ({64{grant_lanes[16*bank + lane]}} & lane_data[64*lane +: 64]);
+      end
+    end
   end
 
   assign busy = head_valid | marker_done | (|grant_valid);
@@ -375,5 +398,14 @@ module scu_crossbar #(
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(data_write && data_count == XBAR_QUEUE_DEPTH[2:0]));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) pop == (head_valid && remaining == 16'b0));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(compact_valid && occupancy == XBAR_QUEUE_DEPTH[2:0]));
+
+  generate
+    genvar bank_index;
+    for (bank_index = 0; bank_index < BANKS; bank_index = bank_index + 1) begin : g_grant_check
+      assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(grant_lanes[16*bank_index +: 16]));
+      assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        !grant_valid[bank_index] || (grant_lanes[16*bank_index +: 16] != 16'b0));
+    end
+  endgenerate
 
 endmodule

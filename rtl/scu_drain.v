@@ -139,18 +139,20 @@ module scu_drain #(
   reg          data_valid;
   reg          data_last;
   reg  [3:0]   data_bucket;
-  reg          data_buffer;
+  reg  [15:0]  data_buffer;         // one copy per lane, next to its bank
+  reg  [255:0] data_rotate;         // one-hot source lane per out lane, bit 16j+k
   reg  [15:0]  data_mask;
   reg  [15:0]  beat_mask;
   reg          out_gate_enable;
   wire         out_clk;
   reg  [1023:0] selected;
-  reg  [2047:0] doubled;
   reg  [1023:0] rotated;
+  reg  [255:0]  tag_rotate;
 
   integer      bucket;
   integer      index;
   integer      lane;
+  integer      source;
 
   // CLOSE BOOKKEEPING
   // Every beat with closes opens a set. Its rows leave in bucket order, and
@@ -452,7 +454,8 @@ module scu_drain #(
       tag_mask    <= 16'b0;
       data_last   <= 1'b0;
       data_bucket <= 4'd0;
-      data_buffer <= 1'b0;
+      data_buffer <= 16'b0;
+      data_rotate <= 256'h8000_4000_2000_1000_0800_0400_0200_0100_0080_0040_0020_0010_0008_0004_0002_0001;
       data_mask   <= 16'b0;
     end else begin
       if (read_issue && last_phase) begin
@@ -464,24 +467,36 @@ module scu_drain #(
       if (tag_valid) begin
         data_last   <= tag_last;
         data_bucket <= tag_bucket;
-        data_buffer <= tag_buffer;
+        data_buffer <= {16{tag_buffer}};
+        data_rotate <= tag_rotate;
         data_mask   <= tag_mask;
       end
     end
   end
 
+  // The rotation is decoded from the tag, before its copies are loaded.
+  always @(*) begin
+    for (lane = 0; lane < 16; lane = lane + 1)
+      for (source = 0; source < 16; source = source + 1)
+        tag_rotate[16*lane + source] = 4'(source) == 4'(lane) + tag_bucket;
+  end
+
   // OUT REGISTERS
   // Read data holds in the macros until their next read, so every phase of a
-  // beat is still there when the last phase arrives.
+  // beat is still there when the last phase arrives. Each bank's buffer is
+  // picked next to its macros by its own select copy, and only then does the
+  // data cross the slice to the rotation.
   always @(*) begin
     for (lane = 0; lane < 16; lane = lane + 1) begin
-      if (data_buffer)
+      if (data_buffer[lane])
         selected[64*lane +: 64] = read_data[64*((lane % BANKS) * MACROS + DEPTH + lane / BANKS) +: 64];
       else
         selected[64*lane +: 64] = read_data[64*((lane % BANKS) * MACROS + lane / BANKS) +: 64];
     end
-    doubled = {selected, selected};
-    rotated = doubled[{1'b0, data_bucket, 6'd0} +: 1024];
+    rotated = 1024'b0;
+    for (lane = 0; lane < 16; lane = lane + 1)
+      for (source = 0; source < 16; source = source + 1)
+        rotated[64*lane +: 64] = rotated[64*lane +: 64] | ({64{data_rotate[16*lane + source]}} & selected[64*source +: 64]);
   end
 
   always @(posedge clk) begin
@@ -524,5 +539,14 @@ module scu_drain #(
   assert property (@(posedge clk) disable iff (reset !== 1'b0) (close_hit & pending) == 32'b0);
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(out_credit_q && !credit_take && out_credits == OUT_CREDITS[2:0]));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(row_credit_q && !serial_go && row_credits == ROW_CREDITS[4:0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) data_buffer == {16{data_buffer[0]}});
+
+  generate
+    genvar lane_index;
+    for (lane_index = 0; lane_index < 16; lane_index = lane_index + 1) begin : g_rotate_check
+      assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        data_rotate[16*lane_index +: 16] == 16'd1 << 4'(4'(lane_index) + data_bucket));
+    end
+  endgenerate
 
 endmodule

@@ -15,7 +15,6 @@ module scu_fill_pointer (
   input  wire [63:0]   head_rank,
   input  wire          gate_enable,
   output reg           pop,
-  output reg           send,               // popped beat goes on to the crossbar
 
   input  wire          xbar_return,
   input  wire          drain_start,
@@ -58,6 +57,7 @@ module scu_fill_pointer (
   reg  [15:0]  flush_close_q;
 
   // Loop results
+  reg          send;            // popped beat goes on to the crossbar
   reg  [15:0]  hold_bucket;
   reg          hold;
   reg  [15:0]  filling_next;

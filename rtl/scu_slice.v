@@ -83,14 +83,13 @@ module scu_slice #(
   wire [15:0]   head_nonzero;
   wire          head_last;
   wire          head_pass;
-  wire [1023:0] head_data;
+  wire [1023:0] popped_data;
   wire [15:0]   head_survive;
   wire [63:0]   head_digit;
   wire [63:0]   head_rank;
   wire          fill_gate_enable;
   wire          queue_busy;
   wire          pop;
-  wire          send;
 
   // Stage 4
   wire          fill_valid;
@@ -160,7 +159,6 @@ module scu_slice #(
   // INPUT AND PREDICATE
   scu_slice_input u_input (
     .clk                   (clk),
-    .scan_en               (scan_en),
     .rst_n                 (rst_n),
     .in_valid              (in_valid),
     .in_data               (in_data),
@@ -243,7 +241,7 @@ module scu_slice #(
     .head_nonzero     (head_nonzero),
     .head_last        (head_last),
     .head_pass        (head_pass),
-    .head_data        (head_data),
+    .popped_data      (popped_data),
     .head_survive     (head_survive),
     .head_digit       (head_digit),
     .head_rank        (head_rank),
@@ -268,7 +266,6 @@ module scu_slice #(
     .head_rank             (head_rank),
     .gate_enable           (fill_gate_enable),
     .pop                   (pop),
-    .send                  (send),
     .xbar_return           (xbar_return),
     .drain_start           (drain_start),
     .drain_start_bucket    (drain_start_bucket),
@@ -322,8 +319,8 @@ module scu_slice #(
     .clk_root           (clk_root),
     .scan_en            (scan_en),
     .reset              (reset),
-    .data_write         (send),
-    .data_in            (head_data),
+    .data_write         (fill_valid),
+    .data_in            (popped_data),
     .compact_valid      (compact_valid),
     .compact_lane_valid (compact_lane_valid),
     .compact_bank       (compact_bank),

@@ -1,7 +1,6 @@
 // Slice port registers for the read beat, configuration and reset.
 module scu_slice_input (
   input  wire          clk,
-  input  wire          scan_en,
   input  wire          rst_n,
 
   input  wire          in_valid,
@@ -27,7 +26,6 @@ module scu_slice_input (
 );
 
   reg rst_n_q;
-  wire port_clk;
 
   // RESET COPY
   always @(posedge clk) begin
@@ -50,19 +48,12 @@ module scu_slice_input (
     predicate_gate_enable <= reset | in_valid;
   end
 
-  // PORT REGISTER GATE
-  // The enable comes straight from the port because in_valid is a register
-  // output in the top. These registers have no reset.
-  scu_clock_gate u_gate_port (
-    .clk_in      (clk),
-    .enable      (in_valid),
-    .test_enable (scan_en),
-    .clk_out     (port_clk)
-  );
-
   // PORT REGISTERS
-  // Configuration is captured with every beat, since it is static during a pass.
-  always @(posedge port_clk) begin
+  // They capture in every cycle on the ungated clock, with no reset, and
+  // beat_valid marks the cycles that hold a beat. A gate here would need its
+  // enable from in_valid straight off the port, which leaves it no time.
+  // Configuration is static during a pass, so each beat sees its pass's values.
+  always @(posedge clk) begin
     beat_data    <= in_data;
     beat_mask    <= in_mask;
     beat_last    <= in_last;
