@@ -52,9 +52,11 @@ a second review of the changed plan. The covering runs are testbench runs
        closed. ``rst_n`` alone, with a slice idle, left that slice's
        pointers and counters from the aborted pass.
      - serious
-     - Every explicit gate enable is forced on while its domain's
-       synchronized reset is asserted. The minimum reset length covers the
-       synchronizer, the slice's reset register and one gated edge.
+     - Every explicit gate is forced open while its domain's synchronized
+       reset is asserted, by its enable register or, at the top, by a
+       registered copy of the reset next to the gate. The minimum reset
+       length covers the synchronizer, the two reset registers on the way
+       into a slice and one gated edge.
      - resets: ``rst_n`` alone while a slice is disabled and gated in
        mid-pass, then the first register access and a new pass checked
    * - R5

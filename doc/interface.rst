@@ -17,8 +17,11 @@ are given in Tamarisk-SCU specification.
 Top ports
 =========
 
-All outputs are driven straight from registers. ``scan_out`` is tied to 0
-until the scan chains are stitched.
+All outputs are driven straight from registers, except the data, address,
+mask and last bits of the write streams. Each of these passes one two-input
+multiplexer after its registers, which selects the output entry of the drain
+retime that holds the beat on the stream. ``scan_out`` is tied to 0 until the
+scan chains are stitched.
 
 .. list-table::
    :header-rows: 1
@@ -473,8 +476,9 @@ are timed on ``clk``, and the scan ports also in shift mode.
      - in
      - 1
      - ``clk``
-     - synchronous reset from the top's synchronizer, active low. The slice
-       registers it once more before use.
+     - synchronous reset, active low. It is the top's synchronized core
+       reset, registered once more in the top next to the slice, and the
+       slice registers it again before use.
    * - ``in_valid``
      - in
      - 1
@@ -615,8 +619,10 @@ are timed on ``clk``, and the scan ports also in shift mode.
      - scan chain outputs, tied to 0 until stitching
 
 The ``cfg_*`` inputs hold still from the first beat of a pass until
-``stat_flushed`` for its last beat. The top changes them only at a START in
-IDLE. The ``stat_*`` counters are reset by ``rst_n`` only.
+``stat_flushed`` for its last beat. The top changes them only for a START
+taken in IDLE, at the second ``clk`` edge after it, which is at least one
+cycle before the first beat of the pass reaches the slice. The ``stat_*``
+counters are reset by ``rst_n`` only.
 
 Credit handshakes
 -----------------
@@ -730,10 +736,10 @@ Write-stream back-pressure
 --------------------------
 
 While ``mem_wr_ready[s]`` is 0, slice s's beat waits with its payload held.
-The top stores up to ``OUT_CREDITS`` more beats of the slice, then the slice
-stops draining. Its full rows stay full, a bucket that needs a free buffer
-holds the slice's fill pointer, and the slice's beat queue fills. The top
-then has no room for that slice, and ``mem_rd_ready`` falls for the whole
+The top stores up to ``OUT_CREDITS`` + 1 more beats of the slice, then the
+slice stops draining. Its full rows stay full, a bucket that needs a free
+buffer holds the slice's fill pointer, and the slice's beat queue fills. The
+top then has no room for that slice, and ``mem_rd_ready`` falls for the whole
 read stream, since the slices stay in step. The other slices' write streams
 go on with the rows they have closed. No element is lost, repeated or moved,
 and all resumes in order when ``mem_wr_ready[s]`` returns.

@@ -134,7 +134,8 @@ wrappers.
    * - top
      - ``scu_drain_retime``
      - ``u_drain_retime_0`` to ``_3``
-     - write-stream stages, storage, row address, overflow drop
+     - write-stream stages, storage, output entries, row address, overflow
+       drop
    * - top
      - ``scu_descriptor``
      - ``u_descriptor_0``, ``u_descriptor_1``
@@ -458,7 +459,7 @@ The drain spends an out credit for every beat it reads. For slice 1 or 3:
    * - 4
      - mid-spine stage of ``scu_drain_retime`` (slices 1 and 3 only)
    * - 5
-     - the beat leaves the retime's storage for its output register on
+     - the beat leaves the retime's storage for a free output entry on
        ``mem_wr_*``, or is dropped, and the ``out_credit`` register pulses
    * - 6
      - ``out_credit`` port register inside the slice, which the drain counts
@@ -468,7 +469,7 @@ The next read on this credit issues at cycle 7, so six credits sustain one
 beat per cycle. A further register between the port register and the read
 decision would cost one beat in seven. The slice's output register and the
 mid-spine stage cannot stop, so the retime stores ``OUT_CREDITS`` beats per
-slice besides its output register, and every beat in flight finds a place
+slice besides its two output entries, and every beat in flight finds a place
 when ``mem_wr_ready`` falls. A beat that waits for its row's descriptor waits
 in the same storage. A dropped beat returns its credit like a sent one.
 
@@ -508,9 +509,21 @@ and 3 and storage for ``OUT_CREDITS`` beats. It holds the slice's head
 descriptor in registers, prefetched from the descriptor queue, and attaches
 the row address at the row's first beat. A row whose descriptor has the
 overflow bit set is dropped whole (no ``mem_wr_valid``). ``out_credit``
-pulses for every beat that leaves the storage, for the output register or
+pulses for every beat that leaves the storage, for an output entry or
 dropped, and ``row_credit`` pulses for every descriptor word taken from the
 queue.
+
+The write stream is driven from two output entries. A pointer register
+selects the entry on the ports, and it is copied eight times to bound its
+fanout into the port multiplexers. A beat moves from the storage into an
+entry only when that entry was free at the start of the cycle, so the move,
+the storage pointers and the credit depend on registers alone.
+``mem_wr_ready`` reaches only the two entry flags, the pointer copies and
+``mem_wr_valid``. While the stream is ready at most one entry is in use, a
+beat that arrives from the slice is on the ports at the next edge, and the
+stream carries one beat per cycle. After a stop both entries can be full.
+The older one leaves first, and the next beat moves into its entry while the
+other is on the ports, so the stream resumes without a gap.
 
 Descriptor engine
 -----------------
@@ -522,12 +535,14 @@ slice, and serves each event in three cycles of its address table:
 #. read NEXT of the stream (t + 1),
 #. write NEXT + 1 back, unless NEXT >= LIMIT (t + 3).
 
-The compare NEXT >= LIMIT is registered in cycle t + 2, in two 14-bit
-halves, because the table's read data (218 ps after the clock) leaves no room
-for a 28-bit compare into its own write enable in one cycle. Cycle t + 2 is
-free for the next event's LIMIT read, so back-to-back events still use three
-table cycles each, and a NEXT read never comes before the previous event's
-write-back.
+The compare NEXT >= LIMIT is registered in cycle t + 2 as four 7-bit parts
+(above and equal for the upper three, at least for the lowest) and joined in
+the write-back cycle, because the table's read data (218 ps after the clock)
+leaves no room for a wider compare into its own write enable in one cycle.
+NEXT itself is registered in cycle t + 2, and NEXT + 1 is formed from that
+register in the write-back cycle. Cycle t + 2 is free for the next event's
+LIMIT read, so back-to-back events still use three table cycles each, and a
+NEXT read never comes before the previous event's write-back.
 
 When NEXT >= LIMIT the stream has overflowed. NEXT is not written, the
 stream's sticky overflow bit is set, DROPPED of the slice counts the row and
@@ -571,9 +586,12 @@ i / 32, and LIMIT[i] is word 32 + (i mod 32) of the same table.
 
 The table has one port. An event takes three table cycles and is never
 split. A register access takes two cycles that no event uses, a read and,
-for a write, the write of the word merged by its byte strobes. Once it waits
-it is served before the next event starts. A pair at full rate closes
-two rows in eight cycles, one per slice, and so uses 6 of 8 table cycles.
+for a write, the write of the word merged by its byte strobes. The word
+address, data and strobes of the access are copied into the descriptor engine
+when the access starts, so the merge of the read word with the written bytes
+is made next to the table. Once it waits it is served before the next
+event starts. A pair at full rate closes two rows in eight cycles, one per
+slice, and so uses 6 of 8 table cycles.
 A waiting register access also breaks one cycle of overlap between events,
 so it delays the pair's events by at most three cycles, which the event
 queues absorb.
@@ -613,12 +631,23 @@ Register block
 ``scu_regs`` is an AXI4-Lite slave on ``axi_clk`` with one access at a time.
 KEY_LO, KEY_HI, DIGIT_OFFSET and SLICE_EN are copied into core registers,
 which only ``rst_n`` resets, when a pass starts. The ``cfg_*`` ports therefore
-hold still through a pass whatever the register domain does. The counters and
-the overflow bits are core registers that the bus reads over a synchronous
-path. Every value that crosses between ``clk`` and ``axi_clk`` is registered
-on both sides and held for at least one ``axi_clk`` cycle, as a level or a
-toggle, so no single-cycle ``clk`` pulse is ever sampled by an ``axi_clk``
-register. Table accesses go to the descriptor engine of their pair.
+hold still through a pass whatever the register domain does.
+
+Each slice's ``cfg_*`` ports are driven from a copy of its own, which is
+placed at the slice and loaded one cycle after the core registers. The first
+read beat or flush beat of a pass reaches a slice port no earlier than the
+third ``clk`` edge after START (pass state, then ``mem_rd_ready`` or the
+flush injection, then the west-edge register). Every copy therefore holds the
+new values one cycle before the first beat arrives. Apart from reset, a copy
+changes only after a START in IDLE, when every enabled slice has already
+flushed the earlier pass.
+
+The counters and the overflow bits are core registers that the bus reads
+over a synchronous path. Every value that crosses between ``clk`` and
+``axi_clk`` is registered on both sides and held for at least one
+``axi_clk`` cycle, as a level or a toggle, so no single-cycle ``clk`` pulse
+is ever sampled by an ``axi_clk`` register. Table accesses go to the
+descriptor engine of their pair.
 
 
 Performance
@@ -651,10 +680,11 @@ Resets
 are active low, asserted asynchronously at the pins and released through a
 two-flop ``scu_reset_sync`` of their own domain. Every other register uses a
 synchronous reset from its domain's synchronized reset, because ASAP7's scan
-flops have no asynchronous reset. The slices take the top's synchronized core
-reset and register it once more. Each domain sees a registered copy of the
-other domain's synchronized reset. The address tables and descriptor queues
-are SRAMs and keep their contents through any reset.
+flops have no asynchronous reset. The top registers its synchronized core
+reset once more for each slice, next to the slice's port, and the slice
+registers it again. Each domain sees a registered copy of the other
+domain's synchronized reset. The address tables and descriptor queues are
+SRAMs and keep their contents through any reset.
 
 - ``rst_n`` alone aborts the pass. Pass state, core copies of the
   configuration, credits, queues, buffer states, counters and overflow bits
@@ -687,25 +717,23 @@ handshake between the domains. Counting ``clk`` edges from the assertion:
    * - edge
      - reached
    * - 1
-     - top registers on the ungated clock, top gate enables forced on, the
-       slice's reset register
+     - top registers on the ungated clock, top gate enable registers forced
+       on, the top's reset register of each slice
    * - 2
-     - top registers behind a gate (one gated edge), slice registers on the
-       ungated clock, slice gate enables forced on
+     - top registers behind a gate (one gated edge), the slice's reset
+       register
    * - 3
-     - slice registers behind a gate (one gated edge)
+     - slice registers on the ungated clock, slice gate enables forced on
    * - 4
-     - the register domain's copy of the core reset, taken at the next
-       ``axi_clk`` edge (at most edge 2) and seen by the bus logic one
-       ``axi_clk`` edge later
+     - slice registers behind a gate (one gated edge), and the register
+       domain's copy of the core reset, taken at the next ``axi_clk`` edge
+       (at most edge 2) and seen by the bus logic one ``axi_clk`` edge later
    * - 6
      - a core-side access pending at the assertion is answered with SLVERR,
        and both ends of the request and response handshake are back at
        their reset values
 
-Sixteen cycles cover this with ten to spare, which also leaves room for one
-more register stage in the reset's way to the slices, should the spine's
-wire need one.
+Sixteen cycles cover this with ten to spare.
 
 The register reset has to reach the register block, and the core side of the
 register path has to finish or drop whatever it holds. The register block is
@@ -729,16 +757,19 @@ The clock gates are hierarchical:
 - one gate per bank on the macros' write clock, enabled by the write
   enable, and one on the read clock, enabled by the read enable,
 - at the top, gates on the wide register banks (each slice's quarter of the
-  west-edge register, the mid-spine stage, the retime storage), enabled by a
-  valid or load register,
+  west-edge register, the mid-spine stage, the retime storage and output
+  entries), enabled by a valid or load register,
 - gates that synthesis infers for registers with a load enable.
 
-Every explicit gate's enable comes straight from a register on the ungated
-clock. The gate sits earlier in the tree than the registers it feeds, so its
-enable has less than a period, and a register's clock-to-output with a short
-wire is what fits. These enable registers are forced on while their domain's
-synchronized reset is asserted, so that a synchronous reset reaches the
-registers behind a closed gate. Stage 0's ``in_valid`` register and the root
+Every explicit gate's enable comes from registers on the ungated clock, with
+no logic of the reset tree in between. The gate sits earlier in the tree than
+the registers it feeds, so its enable has less than a period. Every gate is
+forced open while its domain's synchronized reset is asserted, so that a
+synchronous reset reaches the registers behind a closed gate. In the slices
+and at the west-edge quarters the enable registers themselves are forced on
+in reset. At the top, where a gate opens on a valid from another unit, its
+enable is the OR of that valid and a copy of the synchronized reset kept in
+a register next to the gate. Stage 0's ``in_valid`` register and the root
 enable register run on the ungated clock, so a beat that arrives at a sleeping
 slice wakes it. Stage 0's data and configuration registers run on the
 ungated clock without an enable and capture in every cycle, and the beat
@@ -768,9 +799,10 @@ first global placement.
   ``scan_out`` are 160 bits wide, with bits 32s+31 to 32s for slice s and
   bits 159 to 128 for the top.
 - 32 chains of 1,500 hold 48,000 registers per level. The top's registers
-  are led by the retime storage, 4 x 6 beats of about 1,050 bits or some
-  25,000 registers. That storage alone is close to the top's estimate of
-  35,000 own cells, and the trial synthesis gives both levels' counts.
+  are led by the retime storage and output entries, 4 x 8 beats of about
+  1,050 bits or some 34,000 registers, of 45,000 in all. That storage alone
+  is close to the top's estimate of 35,000 own cells, and the trial
+  synthesis gives both levels' counts.
 - No chain ends on a synchronizer's first stage.
 - Every clock gate's test enable is ``scan_en``, so the gates pass the clock
   in shift.

@@ -99,27 +99,37 @@ module scu_descriptor (
   reg  [3:0]  event_bucket;
   reg  [7:0]  event_count;
   reg  [27:0] limit_value;
-  reg  [27:0] next_plus_one;
-  reg         high_above;              // compare halves of NEXT against LIMIT
-  reg         high_equal;
-  reg         low_reached;
+  reg  [27:0] next_value;
+  reg  [3:1]  part_above;              // NEXT against LIMIT in 7-bit parts
+  reg  [3:1]  part_equal;
+  reg         part_reached;
   reg         ram_ce;
   reg         ram_we;
   reg  [5:0]  ram_addr;
+  reg         planned_ce;              // table operation of the next cycle without an event start
+  reg         planned_we;
+  reg  [5:0]  planned_addr;
+  reg         access_write;            // register access, held here next to the table
+  reg  [5:0]  access_word;
+  reg  [27:0] access_wdata;
+  reg  [3:0]  access_wstrb;
   wire [27:0] ram_rdata;
 
   // An event that finds its queue empty starts in its own cycle. It is
   // written into the queue and popped at once, so the pointers stay equal.
   // Two such events in one cycle go west slice first, because the east
-  // slice's beats take one more stage to reach the drain retime.
+  // slice's beats take one more stage to reach the drain retime. Each
+  // slice's candidate is settled from registers and the port fields, so the
+  // late row_valid inputs only pick between the two.
+  wire [11:0] candidate_0 = event_waiting[0] ? event_entry[0][event_read_pointer[0]] : {row_bucket[3:0], row_count[7:0]};
+  wire [11:0] candidate_1 = event_waiting[1] ? event_entry[1][event_read_pointer[1]] : {row_bucket[7:4], row_count[15:8]};
   wire        chosen_slice = event_present[1] & (~event_present[0] | (event_turn & (|event_waiting)));
-  wire [11:0] queued_event = event_entry[chosen_slice][event_read_pointer[chosen_slice]];
-  wire [11:0] arriving_event = chosen_slice ? {row_bucket[7:4], row_count[15:8]} : {row_bucket[3:0], row_count[7:0]};
-  wire [11:0] chosen_event = event_waiting[chosen_slice] ? queued_event : arriving_event;
+  wire [11:0] chosen_event = chosen_slice ? candidate_1 : candidate_0;
   wire event_busy = front_valid | op_next | next_arriving;
   wire table_busy = op_table_read | op_table_finish;
   wire take_next = front_valid & ~op_next & ~next_arriving;
-  wire take_event = ~front_valid & ~next_arriving & ~op_table_read & ~table_pending & (|event_present);
+  wire event_slot = ~front_valid & ~next_arriving & ~op_table_read & ~table_pending;
+  wire take_event = event_slot & (|event_present);
   wire take_table = ~event_busy & ~op_table_read & table_pending;
 
   always @(*) begin
@@ -147,7 +157,6 @@ module scu_descriptor (
       event_turn <= 1'b0;
       ram_ce <= 1'b0;
       ram_we <= 1'b0;
-      ram_addr <= 6'd0;
       table_done <= 1'b0;
     end else begin
       op_limit <= take_event;
@@ -172,29 +181,47 @@ module scu_descriptor (
         front_valid <= 1'b0;
       end
 
-      if (next_arriving) begin
-        ram_ce <= 1'b1;
-        ram_we <= 1'b1;
-        ram_addr <= {1'b0, event_slice, event_bucket};
-      end else if (take_next) begin
-        ram_ce <= 1'b1;
-        ram_we <= 1'b0;
-        ram_addr <= {1'b0, front_slice, front_bucket};
-      end else if (take_event) begin
-        ram_ce <= 1'b1;
-        ram_we <= 1'b0;
-        ram_addr <= {1'b1, chosen_slice, chosen_event[11:8]};
-      end else if (take_table) begin
-        ram_ce <= 1'b1;
-        ram_we <= 1'b0;
-        ram_addr <= table_word;
-      end else if (op_table_read) begin
-        ram_ce <= table_write;
-        ram_we <= table_write;
-      end else begin
-        ram_ce <= 1'b0;
-        ram_we <= 1'b0;
-      end
+      ram_ce <= take_event | planned_ce;
+      ram_we <= ~take_event & planned_we;
+    end
+  end
+
+  // The address needs no reset, because the table is deselected until an
+  // operation sets it.
+  always @(posedge clk) begin
+    ram_addr <= take_event ? {1'b1, chosen_slice, chosen_event[11:8]} : planned_addr;
+  end
+
+  // An event start excludes every other operation of the cycle, so the
+  // table's next operation is planned from registers and the event start
+  // overrides it at the last step.
+  always @(*) begin
+    planned_ce = 1'b0;
+    planned_we = 1'b0;
+    planned_addr = ram_addr;
+    if (next_arriving) begin
+      planned_ce = 1'b1;
+      planned_we = 1'b1;
+      planned_addr = {1'b0, event_slice, event_bucket};
+    end else if (take_next) begin
+      planned_ce = 1'b1;
+      planned_addr = {1'b0, front_slice, front_bucket};
+    end else if (take_table) begin
+      planned_ce = 1'b1;
+      planned_addr = access_word;
+    end else if (op_table_read) begin
+      planned_ce = access_write;
+      planned_we = access_write;
+    end
+  end
+
+  // REGISTER ACCESS
+  always @(posedge clk) begin
+    if (table_start) begin
+      access_write <= table_write;
+      access_word <= table_word;
+      access_wdata <= table_wdata;
+      access_wstrb <= table_wstrb;
     end
   end
 
@@ -214,10 +241,14 @@ module scu_descriptor (
       limit_value <= ram_rdata;
     end
     if (next_arriving) begin
-      next_plus_one <= ram_rdata + 28'd1;
-      high_above <= (ram_rdata[27:14] > limit_value[27:14]);
-      high_equal <= (ram_rdata[27:14] == limit_value[27:14]);
-      low_reached <= (ram_rdata[13:0] >= limit_value[13:0]);
+      next_value <= ram_rdata;
+      part_above[3] <= (ram_rdata[27:21] > limit_value[27:21]);
+      part_above[2] <= (ram_rdata[20:14] > limit_value[20:14]);
+      part_above[1] <= (ram_rdata[13:7] > limit_value[13:7]);
+      part_equal[3] <= (ram_rdata[27:21] == limit_value[27:21]);
+      part_equal[2] <= (ram_rdata[20:14] == limit_value[20:14]);
+      part_equal[1] <= (ram_rdata[13:7] == limit_value[13:7]);
+      part_reached <= (ram_rdata[6:0] >= limit_value[6:0]);
     end
     if (op_table_finish) begin
       table_rdata <= ram_rdata;
@@ -225,17 +256,18 @@ module scu_descriptor (
   end
 
   // ADDRESS TABLE
-  // NEXT >= LIMIT is registered in two halves and joined in the write-back
-  // cycle, where it cancels the write at the macro pins. A 28-bit compare
-  // after the macro's clock-to-output delay does not fit in one cycle.
-  wire        event_overflow = high_above | (high_equal & low_reached);
+  // NEXT >= LIMIT is registered in four 7-bit parts and joined in the
+  // write-back cycle, where it cancels the write at the macro pins. A wider
+  // compare after the macro's clock-to-output delay does not fit in a cycle.
+  wire        lower_reached = part_above[1] | (part_equal[1] & part_reached);
+  wire        event_overflow = part_above[3] | (part_equal[3] & (part_above[2] | (part_equal[2] & lower_reached)));
   wire        write_cancel = op_write & event_overflow;
   wire [27:0] table_merged;
 
-  assign table_merged[7:0] = table_wstrb[0] ? table_wdata[7:0] : ram_rdata[7:0];
-  assign table_merged[15:8] = table_wstrb[1] ? table_wdata[15:8] : ram_rdata[15:8];
-  assign table_merged[23:16] = table_wstrb[2] ? table_wdata[23:16] : ram_rdata[23:16];
-  assign table_merged[27:24] = table_wstrb[3] ? table_wdata[27:24] : ram_rdata[27:24];
+  assign table_merged[7:0] = access_wstrb[0] ? access_wdata[7:0] : ram_rdata[7:0];
+  assign table_merged[15:8] = access_wstrb[1] ? access_wdata[15:8] : ram_rdata[15:8];
+  assign table_merged[23:16] = access_wstrb[2] ? access_wdata[23:16] : ram_rdata[23:16];
+  assign table_merged[27:24] = access_wstrb[3] ? access_wdata[27:24] : ram_rdata[27:24];
 
   scu_sram_1p #(
     .WORDS(64),
@@ -245,7 +277,7 @@ module scu_descriptor (
     .ce   (ram_ce & ~write_cancel),
     .we   (ram_we & ~write_cancel),
     .addr (ram_addr),
-    .wdata(op_table_finish ? table_merged : next_plus_one),
+    .wdata(op_table_finish ? table_merged : next_value + 28'd1),
     .rdata(ram_rdata)
   );
 
@@ -277,7 +309,7 @@ module scu_descriptor (
   // Word layout: address 45:18, bucket 17:14, count 13:6, overflow 5.
   reg         queue_wen;
   reg  [4:0]  queue_waddr;
-  reg  [39:0] queue_fields;
+  reg  [11:0] queue_fields;
   reg  [3:0]  queue_write_pointer [0:1];
   reg  [3:0]  queue_read_pointer [0:1];
   reg  [4:0]  queue_fill [0:1];
@@ -295,7 +327,7 @@ module scu_descriptor (
   reg  [1:0]  bypass;
   reg         bypass_load;
   wire [45:0] queue_rdata;
-  wire [45:0] queue_wdata = {queue_fields, event_overflow, 5'd0};
+  wire [45:0] queue_wdata = {next_value, queue_fields, event_overflow, 5'd0};
 
   always @(*) begin
     queue_push = 2'd0;
@@ -324,7 +356,7 @@ module scu_descriptor (
   always @(posedge clk) begin
     if (next_arriving) begin
       queue_waddr <= {event_slice, queue_write_pointer[event_slice]};
-      queue_fields <= {ram_rdata, event_bucket, event_count};
+      queue_fields <= {event_bucket, event_count};
     end
   end
 

@@ -22,19 +22,32 @@ module scu_drain_retime #(
   // WRITE STREAM
   output reg           mem_wr_valid,
   input  wire          mem_wr_ready,
-  output reg  [1023:0] mem_wr_data,
+  output wire [1023:0] mem_wr_data,
   output wire [37:0]   mem_wr_addr,
-  output reg  [15:0]   mem_wr_mask,
-  output reg           mem_wr_last
+  output wire [15:0]   mem_wr_mask,
+  output wire          mem_wr_last
 );
 
-  // A credit goes back when a beat leaves storage, into the output register
-  // or dropped. From the slice's read issue to the next issue on the same
+  // A credit goes back when a beat leaves storage, into an output entry or
+  // dropped. From the slice's read issue to the next issue on the same
   // credit takes 5 cycles for slices 0 and 2: three to the slice's out_
-  // register, the edge into the output register here, and the slice's
+  // register, the edge into an output entry here, and the slice's
   // credit flop. The mid-spine stage makes it 6, which six credits just cover.
   localparam OUT_CREDITS = 6;
   localparam BEAT_BITS = 1045;
+
+  // GATE ENABLE RESET
+  // The gates below are forced open by this local copy of the reset rather
+  // than by the reset tree, so only a flop reaches their enables. The copy is
+  // one edge late, and the gated registers still see the reset on the second
+  // edge of a reset, as the minimum reset length assumes. The output entries
+  // are reset from it too. No beat can load them in the extra cycle after a
+  // reset, because no descriptor has arrived by then.
+  reg gate_reset;
+
+  always @(posedge clk) begin
+    gate_reset <= ~rst_n;
+  end
 
   // INCOMING BEAT
   // Beat layout: data 1023:0, mask 1039:1024, last 1040, bucket 1044:1041.
@@ -49,7 +62,7 @@ module scu_drain_retime #(
 
       scu_clock_gate u_gate_mid (
         .clk_in     (clk),
-        .enable     (out_valid | ~rst_n),
+        .enable     (out_valid | gate_reset),
         .test_enable(scan_en),
         .clk_out    (mid_clock)
       );
@@ -76,8 +89,8 @@ module scu_drain_retime #(
 
   // STORAGE
   // Every incoming beat is written at the write slot, and the slot is kept
-  // only when the beat cannot go straight to the output register. The slot
-  // enables are then flops, which keeps the ready input off them.
+  // only when the beat cannot go straight to an output entry. The slot
+  // enables are then flops.
   wire                   storage_clock;
   reg  [BEAT_BITS-1:0]   storage [0:OUT_CREDITS-1];
   reg  [OUT_CREDITS-1:0] write_slot;
@@ -90,7 +103,7 @@ module scu_drain_retime #(
 
   scu_clock_gate u_gate_storage (
     .clk_in     (clk),
-    .enable     (in_valid | ~rst_n),
+    .enable     (in_valid | gate_reset),
     .test_enable(scan_en),
     .clk_out    (storage_clock)
   );
@@ -136,20 +149,18 @@ module scu_drain_retime #(
   wire [2:0]  index = row_active ? beat_index : 3'd0;
 
   // MOVE DECISION
-  // Both outcomes of mem_wr_ready are prepared from registers, and the
-  // input only selects between them, so it drives a short path into the
-  // storage pointers and the fill count.
-  wire move_when_free = candidate_valid & descriptor_ready;
-  wire move_when_held = move_when_free & (drop | ~mem_wr_valid);
-  wire move = mem_wr_ready ? move_when_free : move_when_held;
-  wire output_load = move & ~drop;
-  wire push = in_valid & ~(empty & move);
-  wire pop = ~empty & move;
-  wire [2:0] fill_moved = fill + {2'd0, in_valid & ~empty} - {2'd0, ~empty};
-  wire [2:0] fill_kept = fill + {2'd0, in_valid};
-  wire [2:0] fill_next = move ? fill_moved : fill_kept;
-  wire       empty_moved = (fill_moved == 3'd0);
-  wire       empty_kept = (fill_kept == 3'd0);
+  // A beat moves on once its row has a descriptor, either into an output
+  // entry that was free at the start of the cycle or out as dropped.
+  // mem_wr_ready takes no part, so it reaches only the entry flags and the
+  // head pointer copies.
+  reg  [1:0] entry_valid;
+
+  wire       entry_free = ~(entry_valid[0] & entry_valid[1]);
+  wire       move = candidate_valid & descriptor_ready & (drop | entry_free);
+  wire       output_load = move & ~drop;
+  wire       push = in_valid & ~(empty & move);
+  wire       pop = ~empty & move;
+  wire [2:0] fill_next = fill + {2'd0, push} - {2'd0, pop};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -166,7 +177,7 @@ module scu_drain_retime #(
         read_slot <= {read_slot[OUT_CREDITS-2:0], read_slot[OUT_CREDITS-1]};
       end
       fill <= fill_next;
-      empty <= move ? empty_moved : empty_kept;
+      empty <= (fill_next == 3'd0);
       out_credit <= move;
     end
   end
@@ -205,54 +216,100 @@ module scu_drain_retime #(
     end
   end
 
-  // OUTPUT REGISTER
-  // The gate opens whenever a beat is waiting, and the load itself stays an
-  // enable, because it depends on mem_wr_ready within the cycle.
-  wire       output_clock;
-  reg [30:0] beat_address;
+  // OUTPUT ENTRIES
+  // Two entries take turns on the write stream, and the head pointer picks
+  // the one on the ports. The head is copied once per group of output bits
+  // to bound its fanout into the port multiplexers.
+  localparam ENTRY_BITS = 1072;          // data 1023:0, mask 1039:1024, last 1040, beat address 1071:1041
+  localparam HEAD_COPIES = 8;
+  localparam HEAD_GROUP = ENTRY_BITS / HEAD_COPIES;
+
+  wire                   output_clock;
+  reg  [ENTRY_BITS-1:0]  entry_0;
+  reg  [ENTRY_BITS-1:0]  entry_1;
+  reg                    load_entry;     // entry that the next beat loads
+  reg  [HEAD_COPIES-1:0] head_entry;     // entry on the ports
+  reg  [1:0]             entry_valid_next;
+  reg  [ENTRY_BITS-1:0]  port_beat;
+
+  wire [ENTRY_BITS-1:0]  loaded_beat = {address, index, candidate[1040:0]};
+  wire                   leave = mem_wr_valid & mem_wr_ready;
 
   scu_clock_gate u_gate_output (
     .clk_in     (clk),
-    .enable     (in_valid | ~empty | ~rst_n),
+    .enable     (in_valid | ~empty | gate_reset),
     .test_enable(scan_en),
     .clk_out    (output_clock)
   );
 
+  always @(*) begin
+    entry_valid_next[0] = (entry_valid[0] & ~(leave & ~head_entry[0])) | (output_load & ~load_entry);
+    entry_valid_next[1] = (entry_valid[1] & ~(leave & head_entry[0])) | (output_load & load_entry);
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
+      entry_valid <= 2'd0;
+      load_entry <= 1'b0;
+      head_entry <= {HEAD_COPIES{1'b0}};
       mem_wr_valid <= 1'b0;
-    end else if (output_load) begin
-      mem_wr_valid <= 1'b1;
-    end else if (mem_wr_ready) begin
-      mem_wr_valid <= 1'b0;
+    end else begin
+      entry_valid <= entry_valid_next;
+      if (output_load) begin
+        load_entry <= ~load_entry;
+      end
+      if (leave) begin
+        head_entry <= ~head_entry;
+      end
+      mem_wr_valid <= |entry_valid_next;
     end
   end
 
   always @(posedge output_clock) begin
-    if (!rst_n) begin
-      mem_wr_mask <= 16'd0;
-      mem_wr_last <= 1'b0;
-      beat_address <= 31'd0;
-    end else if (output_load) begin
-      mem_wr_mask <= candidate[1039:1024];
-      mem_wr_last <= candidate_last;
-      beat_address <= {address, index};
+    if (gate_reset) begin
+      entry_0[ENTRY_BITS-1:1024] <= {(ENTRY_BITS-1024){1'b0}};
+      entry_1[ENTRY_BITS-1:1024] <= {(ENTRY_BITS-1024){1'b0}};
+    end else begin
+      if (output_load && !load_entry) begin
+        entry_0[ENTRY_BITS-1:1024] <= loaded_beat[ENTRY_BITS-1:1024];
+      end
+      if (output_load && load_entry) begin
+        entry_1[ENTRY_BITS-1:1024] <= loaded_beat[ENTRY_BITS-1:1024];
+      end
     end
   end
 
   always @(posedge output_clock) begin
-    if (output_load) begin
-      mem_wr_data <= candidate[1023:0];
+    if (output_load && !load_entry) begin
+      entry_0[1023:0] <= loaded_beat[1023:0];
+    end
+    if (output_load && load_entry) begin
+      entry_1[1023:0] <= loaded_beat[1023:0];
     end
   end
 
-  assign mem_wr_addr = {beat_address, 7'd0};
+  // PORT MULTIPLEXERS
+  always @(*) begin
+    for (i = 0; i < ENTRY_BITS; i = i + 1) begin
+      port_beat[i] = head_entry[i / HEAD_GROUP] ? entry_1[i] : entry_0[i];
+    end
+  end
+
+  assign mem_wr_data = port_beat[1023:0];
+  assign mem_wr_mask = port_beat[1039:1024];
+  assign mem_wr_last = port_beat[1040];
+  assign mem_wr_addr = {port_beat[ENTRY_BITS-1:1041], 7'd0};
 
   // ASSERTIONS
   // Each check is sampled at the rising edge and judged at the next falling
   // edge, when the reset synchronizer has already been cleared by a reset at
   // the port. A power-up state is then never judged before reset has acted.
-  wire [6:0] check_now = {
+  wire [11:0] check_now = {
+    !(output_load && gate_reset),
+    !(output_load && (load_entry ? entry_valid[1] : entry_valid[0])),
+    mem_wr_valid == (head_entry[0] ? entry_valid[1] : entry_valid[0]),
+    (entry_valid[0] ^ entry_valid[1]) == (load_entry ^ head_entry[0]),
+    head_entry == {HEAD_COPIES{head_entry[0]}},
     !(move && !candidate_last) || index != 3'd7,
     !(move && candidate_last) || index == 3'((count - 8'd1) >> 4),
     !(move && first_beat) || candidate_bucket == head_bucket,
@@ -261,8 +318,8 @@ module scu_drain_retime #(
     !(in_valid && fill == OUT_CREDITS),
     fill <= OUT_CREDITS
   };
-  reg  [6:0] check_sampled;
-  reg        check_armed;
+  reg  [11:0] check_sampled;
+  reg         check_armed;
 
   always @(posedge clk) begin
     check_sampled <= check_now;
@@ -271,7 +328,7 @@ module scu_drain_retime #(
 
   always @(negedge clk) begin
     if (rst_n && check_armed) begin
-      for (i = 0; i < 7; i = i + 1) begin
+      for (i = 0; i < 12; i = i + 1) begin
         assert (check_sampled[i]);
       end
     end

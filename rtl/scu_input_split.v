@@ -146,7 +146,7 @@ module scu_input_split (
     if (!rst_n) begin
       mem_rd_ready <= 1'b0;
       inject <= 1'b0;
-      quarter_open <= 4'd0;
+      quarter_open <= 4'hf;
       beat_valid <= 4'd0;
     end else begin
       mem_rd_ready <= ready_early & ~accept_last;
@@ -158,7 +158,8 @@ module scu_input_split (
 
   // WEST-EDGE QUARTERS
   // A quarter's clock runs only while it may load, so a disabled slice's
-  // quarter never toggles.
+  // quarter never toggles. The enable flops are forced on in reset, so that
+  // the gated registers see it from the second edge.
   genvar q;
 
   generate
@@ -170,7 +171,7 @@ module scu_input_split (
 
       scu_clock_gate u_gate (
         .clk_in     (clk),
-        .enable     (quarter_open[q] | ~rst_n),
+        .enable     (quarter_open[q]),
         .test_enable(scan_en),
         .clk_out    (quarter_clock)
       );

@@ -25,6 +25,14 @@ module scu_spine_retime (
   end
 
   // GATED BEAT REGISTERS
+  // A local copy of the reset forces the gates open, so that the reset tree
+  // never reaches a gate enable through logic.
+  reg gate_reset;
+
+  always @(posedge clk) begin
+    gate_reset <= ~rst_n;
+  end
+
   genvar h;
 
   generate
@@ -36,7 +44,7 @@ module scu_spine_retime (
 
       scu_clock_gate u_gate (
         .clk_in     (clk),
-        .enable     (in_valid[h] | ~rst_n),
+        .enable     (in_valid[h] | gate_reset),
         .test_enable(scan_en),
         .clk_out    (half_clock)
       );

@@ -165,10 +165,37 @@ module scu_top (
   assign in_mask = {east_mask[31:16], west_mask[47:32], east_mask[15:0], west_mask[15:0]};
   assign in_last = {east_last[1], west_last[2], east_last[0], west_last[0]};
 
+  // SLICE PORT COPIES
+  // Every slice takes the core reset and its configuration from registers of
+  // its own, which are placed at its ports. Both arrive one edge after the
+  // central copies. The reset length covers the extra edge, and the first
+  // beat of a pass reaches a slice port no earlier than the third edge after
+  // START, so the configuration is in place a cycle before it is captured.
+  reg           config_load;
+  reg  [3:0]    slice_rst_n;
+  reg  [3:0]    slice_enable_copy;
+  reg  [127:0]  key_lo_copy;
+  reg  [127:0]  key_hi_copy;
+  reg  [19:0]   digit_offset_copy;
+
+  always @(posedge clk) begin
+    slice_rst_n <= {4{core_rst_n}};
+    config_load <= start | ~core_rst_n;
+  end
+
+  always @(posedge clk) begin
+    if (config_load) begin
+      slice_enable_copy <= cfg_enable;
+      key_lo_copy <= {4{cfg_key_lo}};
+      key_hi_copy <= {4{cfg_key_hi}};
+      digit_offset_copy <= {4{cfg_digit_offset}};
+    end
+  end
+
   // SLICES
   scu_slice u_slice_0 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[0]),
     .in_valid        (in_valid[0]),
     .in_data         (in_data[1023:0]),
     .in_mask         (in_mask[15:0]),
@@ -184,10 +211,10 @@ module scu_top (
     .row_bucket      (row_bucket[3:0]),
     .row_count       (row_count[7:0]),
     .row_credit      (row_credit[0]),
-    .cfg_key_lo      (cfg_key_lo),
-    .cfg_key_hi      (cfg_key_hi),
-    .cfg_digit_offset(cfg_digit_offset),
-    .cfg_enable      (cfg_enable[0]),
+    .cfg_key_lo      (key_lo_copy[31:0]),
+    .cfg_key_hi      (key_hi_copy[31:0]),
+    .cfg_digit_offset(digit_offset_copy[4:0]),
+    .cfg_enable      (slice_enable_copy[0]),
     .stat_busy       (stat_busy[0]),
     .stat_flushed    (stat_flushed[0]),
     .stat_beats      (stat_beats[31:0]),
@@ -200,7 +227,7 @@ module scu_top (
 
   scu_slice u_slice_1 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[1]),
     .in_valid        (in_valid[1]),
     .in_data         (in_data[2047:1024]),
     .in_mask         (in_mask[31:16]),
@@ -216,10 +243,10 @@ module scu_top (
     .row_bucket      (row_bucket[7:4]),
     .row_count       (row_count[15:8]),
     .row_credit      (row_credit[1]),
-    .cfg_key_lo      (cfg_key_lo),
-    .cfg_key_hi      (cfg_key_hi),
-    .cfg_digit_offset(cfg_digit_offset),
-    .cfg_enable      (cfg_enable[1]),
+    .cfg_key_lo      (key_lo_copy[63:32]),
+    .cfg_key_hi      (key_hi_copy[63:32]),
+    .cfg_digit_offset(digit_offset_copy[9:5]),
+    .cfg_enable      (slice_enable_copy[1]),
     .stat_busy       (stat_busy[1]),
     .stat_flushed    (stat_flushed[1]),
     .stat_beats      (stat_beats[63:32]),
@@ -232,7 +259,7 @@ module scu_top (
 
   scu_slice u_slice_2 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[2]),
     .in_valid        (in_valid[2]),
     .in_data         (in_data[3071:2048]),
     .in_mask         (in_mask[47:32]),
@@ -248,10 +275,10 @@ module scu_top (
     .row_bucket      (row_bucket[11:8]),
     .row_count       (row_count[23:16]),
     .row_credit      (row_credit[2]),
-    .cfg_key_lo      (cfg_key_lo),
-    .cfg_key_hi      (cfg_key_hi),
-    .cfg_digit_offset(cfg_digit_offset),
-    .cfg_enable      (cfg_enable[2]),
+    .cfg_key_lo      (key_lo_copy[95:64]),
+    .cfg_key_hi      (key_hi_copy[95:64]),
+    .cfg_digit_offset(digit_offset_copy[14:10]),
+    .cfg_enable      (slice_enable_copy[2]),
     .stat_busy       (stat_busy[2]),
     .stat_flushed    (stat_flushed[2]),
     .stat_beats      (stat_beats[95:64]),
@@ -264,7 +291,7 @@ module scu_top (
 
   scu_slice u_slice_3 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[3]),
     .in_valid        (in_valid[3]),
     .in_data         (in_data[4095:3072]),
     .in_mask         (in_mask[63:48]),
@@ -280,10 +307,10 @@ module scu_top (
     .row_bucket      (row_bucket[15:12]),
     .row_count       (row_count[31:24]),
     .row_credit      (row_credit[3]),
-    .cfg_key_lo      (cfg_key_lo),
-    .cfg_key_hi      (cfg_key_hi),
-    .cfg_digit_offset(cfg_digit_offset),
-    .cfg_enable      (cfg_enable[3]),
+    .cfg_key_lo      (key_lo_copy[127:96]),
+    .cfg_key_hi      (key_hi_copy[127:96]),
+    .cfg_digit_offset(digit_offset_copy[19:15]),
+    .cfg_enable      (slice_enable_copy[3]),
     .stat_busy       (stat_busy[3]),
     .stat_flushed    (stat_flushed[3]),
     .stat_beats      (stat_beats[127:96]),
@@ -542,5 +569,39 @@ module scu_top (
     .table_rdata_0        (table_rdata_0),
     .table_rdata_1        (table_rdata_1)
   );
+
+  // ASSERTIONS
+  // Each check is sampled at the rising edge and judged at the next falling
+  // edge, when the reset synchronizer has already been cleared by a reset at
+  // the port. A slice never takes a beat while its configuration copy still
+  // differs from the core's.
+  reg [3:0] check_now;
+  reg [3:0] check_sampled;
+  reg       check_armed;
+
+  integer s;
+
+  always @(*) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      check_now[s] = !in_valid[s]
+                     || (slice_enable_copy[s] == cfg_enable[s]
+                         && key_lo_copy[32*s+:32] == cfg_key_lo
+                         && key_hi_copy[32*s+:32] == cfg_key_hi
+                         && digit_offset_copy[5*s+:5] == cfg_digit_offset);
+    end
+  end
+
+  always @(posedge clk) begin
+    check_sampled <= check_now;
+    check_armed <= core_rst_n;
+  end
+
+  always @(negedge clk) begin
+    if (core_rst_n && check_armed) begin
+      for (s = 0; s < 4; s = s + 1) begin
+        assert (check_sampled[s]);
+      end
+    end
+  end
 
 endmodule
