@@ -6,9 +6,11 @@ GATESYN ?= gatesyn
 synthesize = $(GATESYN) tools/synth.tcl 2>&1 | tee $(1)
 
 # PLACE AND ROUTE
-# $(call layout,SCRIPT,LOG): one session of OpenROAD commands.
+# $(call layout,SCRIPT,LOG): one session of OpenROAD commands. The stage scripts source LAYOUT_HOOKS
+# for the steps that need the tool's own commands.
 LAYPNR ?= laypnr
-layout = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) 2>&1 | tee $(2)
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) 2>&1 | tee $(2)
 
 # SIMULATION
 # $(call simulate,FILE_LIST,TOP,SEED,LOG,PLUSARGS) on THREADS threads
