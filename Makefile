@@ -181,7 +181,7 @@ $(SLICE_DIR)/scan/$(SLICE).odb: $(SLICE_DIR)/scan/inputs.sha256
 	INPUT_DB=$(SLICE_DIR)/pdn/$(SLICE).odb $(call layout,flow/common/scan_swap.tcl,$(@D)/scan.log)
 
 $(SLICE_DIR)/place/inputs.sha256: $(SLICE_DIR)/scan/$(SLICE).odb flow/slice/place.tcl $(SLICE_FUNC_SDC) \
-                                  $(SLICE_LAYOUT_SCRIPTS) FORCE
+                                  $(SLICE_LAYOUT_SCRIPTS) $(LAYOUT_HOOKS) FORCE
 	$(call content_stamp,$^,dont_use=$(SLICE_LAYOUT_DONT_USE) adjust=$(SLICE_LAYER_ADJUSTMENTS))
 
 $(SLICE_DIR)/place/$(SLICE).odb: $(SLICE_DIR)/place/inputs.sha256

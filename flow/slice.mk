@@ -11,7 +11,7 @@ SLICE_BACK_SCRIPTS := $(SLICE_LAYOUT_SCRIPTS)
 # below sign-off's 60 ps at typical. The tree stage repairs hold to a margin
 # in ps. The ECO on extracted parasitics takes no margin, since one of 5 ps
 # there added 2,772 hold cells for 15 ends that missed and rerouted their
-# nets. The hold repair still pads ends that meet hold narrowly.
+# nets, and it repairs only the ends that miss.
 SLICE_CTS_MAX_SKEW ?= 30
 SLICE_CTS_MAX_SLEW ?= 50
 SLICE_MACRO_CLOCK_EARLY ?= 60
@@ -26,7 +26,8 @@ slice_back_env = $(call layout_env,$(SLICE),$(1),$(SLICE_LIBS),$(SLICE_LEFS)) \
 .PHONY: cts-slice route-slice eco-slice final-slice
 cts-slice: $(SLICE_DIR)/cts/$(SLICE).odb
 
-$(SLICE_DIR)/cts/inputs.sha256: $(SLICE_CTS_INPUT) flow/slice/cts.tcl flow/common/timing_setup.tcl $(SLICE_FUNC_SDC) $(SLICE_BACK_SCRIPTS) FORCE
+$(SLICE_DIR)/cts/inputs.sha256: $(SLICE_CTS_INPUT) flow/slice/cts.tcl flow/common/timing_setup.tcl $(LAYOUT_HOOKS) \
+                                $(SLICE_FUNC_SDC) $(SLICE_BACK_SCRIPTS) FORCE
 	$(call content_stamp,$^,skew=$(SLICE_CTS_MAX_SKEW) slew=$(SLICE_CTS_MAX_SLEW) \
 	  macro_early=$(SLICE_MACRO_CLOCK_EARLY) \
 	  setup=$(SLICE_SETUP_MARGIN) hold=$(SLICE_HOLD_MARGIN) dont_use=$(SLICE_LAYOUT_DONT_USE))
@@ -50,7 +51,7 @@ SLICE_ALLOW_CONGESTION ?= 1
 route-slice: $(SLICE_DIR)/route/$(SLICE).odb
 
 $(SLICE_DIR)/route/inputs.sha256: $(SLICE_DIR)/cts/$(SLICE).odb flow/slice/route.tcl flow/common/timing_setup.tcl \
-                                  $(SLICE_FUNC_SDC) $(SLICE_BACK_SCRIPTS) FORCE
+                                  $(LAYOUT_HOOKS) $(SLICE_FUNC_SDC) $(SLICE_BACK_SCRIPTS) FORCE
 	$(call content_stamp,$^,layers=$(SLICE_SIGNAL_LAYERS) clock=$(SLICE_CLOCK_LAYERS) \
 	  iterations=$(SLICE_CONGESTION_ITERATIONS) allow=$(SLICE_ALLOW_CONGESTION) adjust=$(SLICE_LAYER_ADJUSTMENTS))
 
@@ -64,17 +65,29 @@ $(SLICE_DIR)/route/$(SLICE).odb: $(SLICE_DIR)/route/inputs.sha256
 $(SLICE_DIR)/route/$(SLICE).def $(SLICE_DIR)/route/$(SLICE).spef: $(SLICE_DIR)/route/$(SLICE).odb ;
 
 # ECO
+# The router is called up to SLICE_ECO_ROUTE_CALLS more times, each for at
+# most SLICE_ECO_ROUTE_SECONDS, while its count of violations falls. The
+# slew and load repair is left out (SLICE_ECO_ELECTRICAL=0): on the clean
+# route of slice-route-6 it added 390 buffers, and four router calls in 30
+# minutes still left 1,404 violations, so the round was dropped. Hold and
+# threshold swaps alone routed clean in 9 s.
+SLICE_ECO_ROUTE_CALLS ?= 3
+SLICE_ECO_ROUTE_SECONDS ?= 900
+SLICE_ECO_ELECTRICAL ?= 0
+
 eco-slice: $(SLICE_DIR)/eco/$(SLICE).odb
 
 $(SLICE_DIR)/eco/inputs.sha256: $(SLICE_DIR)/route/$(SLICE).odb $(SLICE_DIR)/route/$(SLICE).spef flow/slice/eco.tcl \
-                                flow/common/timing_setup.tcl $(SLICE_FUNC_SDC) $(SLICE_BACK_SCRIPTS) FORCE
+                                flow/common/timing_setup.tcl $(LAYOUT_HOOKS) $(SLICE_FUNC_SDC) $(SLICE_BACK_SCRIPTS) FORCE
 	$(call content_stamp,$^,layers=$(SLICE_SIGNAL_LAYERS) setup=$(SLICE_SETUP_MARGIN) hold=$(SLICE_ECO_HOLD_MARGIN) \
-	  dont_use=$(SLICE_LAYOUT_DONT_USE))
+	  dont_use=$(SLICE_LAYOUT_DONT_USE) calls=$(SLICE_ECO_ROUTE_CALLS) seconds=$(SLICE_ECO_ROUTE_SECONDS) \
+	  electrical=$(SLICE_ECO_ELECTRICAL))
 
 $(SLICE_DIR)/eco/$(SLICE).odb: $(SLICE_DIR)/eco/inputs.sha256
-	$(call slice_back_env,$(@D)) INPUT_DB=$(SLICE_DIR)/route/$(SLICE).odb \
+	$(call slice_back_env,$(@D)) INPUT_DB=$(SLICE_DIR)/route/$(SLICE).odb INPUT_DEF=$(SLICE_DIR)/route/$(SLICE).def \
 	INPUT_SPEF=$(SLICE_DIR)/route/$(SLICE).spef INPUT_DRC=$(SLICE_DIR)/route/drc.rpt \
-	ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
+	ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) ECO_ROUTE_CALLS=$(SLICE_ECO_ROUTE_CALLS) \
+	ECO_ROUTE_SECONDS=$(SLICE_ECO_ROUTE_SECONDS) ECO_ELECTRICAL=$(SLICE_ECO_ELECTRICAL) \
 	SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) $(call layout,flow/slice/eco.tcl,$(@D)/eco.log)
 
 $(SLICE_DIR)/eco/$(SLICE).def $(SLICE_DIR)/eco/$(SLICE).spef: $(SLICE_DIR)/eco/$(SLICE).odb ;

@@ -119,7 +119,7 @@ TOP_CTS_INPUT ?= $(TOP_DIR)/stitch/$(TOP).odb
 TOP_SLICE_FAST_LIB = $(SLICE_ABSTRACT)/scu_slice_fast.lib
 TOP_FAST_LIBS = $(call corner_libs,FF,$(LIB_SLOW) $(LIB_DRIVER)) $(filter-out $(TOP_SLICE_LIB),$(TOP_MACRO_LIBS)) \
                 $(TOP_SLICE_FAST_LIB)
-TOP_BACK_SCRIPTS := flow/common/libraries.tcl flow/top/clock.tcl
+TOP_BACK_SCRIPTS := flow/common/libraries.tcl flow/top/clock.tcl $(LAYOUT_HOOKS)
 
 # CLOCK TREE SETTINGS
 # Skew in ps over the whole tree, which keeps every port register within sign-off's 30 ps of the mean
@@ -194,16 +194,21 @@ $(TOP_DIR)/eco/$(TOP).def $(TOP_DIR)/eco/$(TOP).spef: $(TOP_DIR)/eco/$(TOP).odb 
 # FINAL
 # The merged GDS takes the cells' layouts, the slices' own GDS and empty cells for the spine macros,
 # which the kit ships without a layout.
-TOP_FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# Decaps fill the wide gaps and fillers the rest (flow/top/fill.tcl). With fillers alone the top took
+# 3.96 million fill cells, more than sign-off's run could hold in memory beside other jobs.
+TOP_GAP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+TOP_FILL_CELLS := $(addsuffix _ASAP7_75t_L,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1) $(TOP_GAP_FILL_CELLS)
 TOP_SLICE_GDS ?= $(SLICE_DIR)/final/$(SLICE).gds
 
 final-top: $(TOP_DIR)/final/$(TOP).gds $(TOP_DIR)/final/$(TOP).png
 
-$(TOP_DIR)/final/inputs.sha256: $(TOP_DIR)/eco/$(TOP).odb flow/top/final.tcl flow/common/libraries.tcl FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),fill=$(TOP_FILL_CELLS))
+$(TOP_DIR)/final/inputs.sha256: $(TOP_DIR)/eco/$(TOP).odb flow/top/final.tcl flow/top/fill.tcl \
+                                 flow/common/libraries.tcl $(LAYOUT_HOOKS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),fill=$(TOP_FILL_CELLS) gap=$(TOP_GAP_FILL_CELLS))
 
 $(TOP_DIR)/final/$(TOP).odb: $(TOP_DIR)/final/inputs.sha256
 	$(call top_layout_env,$(@D)) INPUT_DB=$(TOP_DIR)/eco/$(TOP).odb FILL_CELLS="$(TOP_FILL_CELLS)" \
+	GAP_FILL_CELLS="$(TOP_GAP_FILL_CELLS)" \
 	$(call layout,flow/top/final.tcl,$(@D)/final.log)
 
 $(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/final/$(TOP).v: $(TOP_DIR)/final/$(TOP).odb ;

@@ -21,9 +21,9 @@ proc timing_figures {tag} {
 }
 
 proc report_paths {stage_dir tag} {
-    report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} \
+    report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} \
         -digits 1 > $stage_dir/${tag}_setup_paths.rpt
-    report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 \
+    report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 \
         > $stage_dir/${tag}_hold_paths.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/${tag}_electrical.rpt
 }
@@ -40,10 +40,15 @@ proc repair_setup {margin args} {
 
 # Hold repair may take the library's delay cells, which the cell choice bars
 # with the other weak drives. One of them does the work of two or three
-# buffers on the shift paths from QN to SI and in front of the macros.
-proc repair_hold {margin} {
+# buffers on the shift paths from QN to SI and in front of the macros. With
+# ends set to missed, the ends that meet the margin are left as they are.
+proc repair_hold {margin {ends all}} {
     set delay_cells [get_lib_cells */HB*_ASAP7_75t_L]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $margin
+    if {$ends eq "missed"} {
+        repair_hold_misses $margin
+    } else {
+        repair_timing -hold -hold_margin $margin
+    }
     set_dont_use $delay_cells
 }

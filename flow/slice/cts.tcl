@@ -4,6 +4,7 @@ read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(LAYOUT_HOOKS)
 
 set stage_dir $::env(STAGE_DIR)
 set block [ord::get_db_block]
@@ -42,7 +43,7 @@ foreach inst [$block getInsts] {
 }
 set macro_clock_pins {}
 foreach master [dict keys $macro_masters] {
-    lappend macro_clock_pins {*}[get_pins -of_objects [get_cells -hier -filter "ref_name == $master"] -filter "is_clock"]
+    lappend macro_clock_pins {*}[get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter "is_clock"]
 }
 puts "macro clock pins: [llength $macro_clock_pins], [llength [dict keys $macro_masters]] macro masters"
 set_clock_latency -$::env(MACRO_CLOCK_EARLY) $macro_clock_pins
@@ -50,14 +51,14 @@ set_clock_latency -$::env(MACRO_CLOCK_EARLY) $macro_clock_pins
 # CLOCK TREE
 # The bound on skew keeps the tree builder from spending skew on timing, and
 # the port registers within the sign-off window around the mean arrival.
-clock_tree_synthesis -latency_as_skew -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) built
 
 set after_tree [count_cells $block]
 report_cts -out_file $stage_dir/cts.rpt
 
 source flow/common/timing_setup.tcl
 estimate_parasitics -placement
-report_clock_latency -corner slow -digits 1 > $stage_dir/latency_before_repair.rpt
+report_clock_latency -scenes slow -digits 1 > $stage_dir/latency_before_repair.rpt
 
 # REPAIR
 # Setup is repaired at the slow corner and hold at the fast one, in one
@@ -75,7 +76,7 @@ estimate_parasitics -placement
 report_paths $stage_dir cts
 report_clock_skew -digits 1 > $stage_dir/skew.rpt
 foreach corner {slow fast} {
-    report_clock_latency -corner $corner -digits 1 > $stage_dir/latency_$corner.rpt
+    report_clock_latency -scenes $corner -digits 1 > $stage_dir/latency_$corner.rpt
 }
 
 set after [count_cells $block]

@@ -4,6 +4,7 @@ read_db $::env(INPUT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/common/timing_setup.tcl
+source $::env(LAYOUT_HOOKS)
 read_spef $::env(INPUT_SPEF)
 
 set stage_dir $::env(STAGE_DIR)
@@ -15,15 +16,36 @@ puts $summary [join [timing_figures before] \n]
 # VIOLATIONS
 # The stage always runs. It changes the database only where setup, hold,
 # slew, capacitance or fanout fail on the extracted parasitics.
-set electrical [sta::max_slew_violation_count]
-incr electrical [sta::max_capacitance_violation_count]
-incr electrical [sta::max_fanout_violation_count]
+proc electrical_violations {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+          + [sta::max_fanout_violation_count]}
+}
+set electrical [electrical_violations]
 set setup_fails [expr {[sta::worst_slack -max] < 0}]
 set hold_fails [expr {[sta::worst_slack -min] < 0}]
 puts $summary "electrical_violations_before $electrical"
 
+# ROUTED DATABASE
+# Its figures and reports are kept from the start, for the case that the
+# repair round is dropped.
+set route_figures [timing_figures after]
+proc router_violations {report_file} {
+    set report [open $report_file]
+    set count [regexp -all -line {^violation type} [read $report]]
+    close $report
+    return $count
+}
+set route_violations [router_violations $::env(INPUT_DRC)]
+report_paths $stage_dir eco
+
 # Each net is remembered by its pins and their places, so that the nets that
-# a repair touches can be found afterwards.
+# a repair touches can be found afterwards. A threshold swap keeps the cell's
+# outline and pins in ASAP7, so the masters are compared without their
+# threshold suffix, and such a swap keeps its wires.
+proc cell_footprint {master} {
+    regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {}
+}
+
 proc net_signatures {block} {
     set signatures {}
     foreach net [$block getNets] {
@@ -33,7 +55,7 @@ proc net_signatures {block} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+            lappend pins [list [$inst getName] [cell_footprint [$inst getMaster]] [[$iterm getMTerm] getName] \
                 [$inst getLocation] [$inst getOrient]]
         }
         dict set signatures [$net getName] [lsort $pins]
@@ -41,16 +63,29 @@ proc net_signatures {block} {
     return $signatures
 }
 
-if {$setup_fails || $hold_fails || $electrical > 0} {
+proc keep_route {stage_dir design} {
+    file copy -force $::env(INPUT_DB) $stage_dir/$design.odb
+    file copy -force $::env(INPUT_DEF) $stage_dir/$design.def
+    file copy -force $::env(INPUT_SPEF) $stage_dir/$design.spef
+    file copy -force $::env(INPUT_DRC) $stage_dir/drc.rpt
+}
+
+# Slew, capacitance and fanout are repaired only with ECO_ELECTRICAL set,
+# because the buffers of that repair reopened a clean route in the
+# congested middle of the slice.
+set electrical_repair [expr {$::env(ECO_ELECTRICAL) && $electrical > 0}]
+set kept_route 0
+if {$setup_fails || $hold_fails || $electrical_repair} {
     set before [net_signatures $block]
-    set masters {}
+    set footprints {}
     foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set footprints [$inst getName] [cell_footprint [$inst getMaster]]
     }
+    set cells_before [llength [$block getInsts]]
 
     # REPAIR
     global_route -start_incremental
-    if {$electrical > 0} {
+    if {$electrical_repair} {
         repair_design
     }
     # Setup is repaired by threshold swaps alone, which keep every cell's
@@ -60,7 +95,11 @@ if {$setup_fails || $hold_fails || $electrical > 0} {
     if {$setup_fails} {
         repair_setup $::env(SETUP_MARGIN) -sequence vt_swap
     }
-    repair_hold $::env(ECO_HOLD_MARGIN)
+    # Hold is repaired only at the ends that miss. Padding every end that
+    # met narrowly added 2,079 cells for 90 failing ends and reopened a
+    # clean route.
+    repair_hold $::env(ECO_HOLD_MARGIN) missed
+    puts $summary "cells_added [expr {[llength [$block getInsts]] - $cells_before}]"
 
     # LEGALIZATION
     # Cells that the repair left as they were are locked, so that only new
@@ -68,8 +107,8 @@ if {$setup_fails || $hold_fails || $electrical > 0} {
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $footprints $name]
+            && [dict get $footprints $name] eq [cell_footprint [$inst getMaster]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -98,36 +137,60 @@ if {$setup_fails || $hold_fails || $electrical > 0} {
     global_route -end_incremental
 
     # DETAILED ROUTE
-    detailed_route -output_drc $stage_dir/drc.rpt \
-        -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
-        -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] -verbose 1
-    set drc [open $stage_dir/drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $drc]]
-    close $drc
-    puts $summary "router_violations $violations"
-
-    write_db $stage_dir/$design.odb
-    write_def $stage_dir/$design.def
-    set faults {}
-    if {$violations > 0} {
-        set faults -allow_connection_faults
+    # The router is called again while its count falls, up to
+    # ECO_ROUTE_CALLS more times.
+    lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+    set route_started [clock seconds]
+    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
+    set violations [router_violations $stage_dir/drc.rpt]
+    for {set call 0} {$violations > 0 && $call < $::env(ECO_ROUTE_CALLS)} {incr call} {
+        continue_detailed_route $stage_dir/drc.rpt $bottom_layer $top_layer $::env(ECO_ROUTE_SECONDS)
+        set previous $violations
+        set violations [router_violations $stage_dir/drc.rpt]
+        puts "eco: router call [expr {$call + 2}] left $violations violations, $previous before it"
+        if {$violations >= $previous} {
+            break
+        }
     }
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$faults
-    write_spef $stage_dir/$design.spef
-    read_spef $stage_dir/$design.spef
+    puts $summary "eco_router_violations $violations"
+    puts $summary "eco_route_seconds [expr {[clock seconds] - $route_started}]"
+
+    # A round whose route ends with more violations than the route stage
+    # left is dropped, and the routed database goes on as it came.
+    if {$violations > $route_violations} {
+        puts $summary "eco_round_dropped 1 (the route stage left $route_violations router violations)"
+        file rename -force $stage_dir/drc.rpt $stage_dir/dropped_drc.rpt
+        keep_route $stage_dir $design
+        set kept_route 1
+    } else {
+        puts $summary "eco_round_dropped 0"
+        puts $summary "router_violations $violations"
+        write_db $stage_dir/$design.odb
+        write_def $stage_dir/$design.def
+        set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+        if {$violations > 0} {
+            extract_despite_faults $rules
+        } else {
+            extract_parasitics -ext_model_file $rules
+        }
+        write_spef $stage_dir/$design.spef
+        read_spef $stage_dir/$design.spef
+    }
 } else {
     puts $summary "touched_nets 0"
-    write_db $stage_dir/$design.odb
-    write_def $stage_dir/$design.def
-    file copy -force $::env(INPUT_SPEF) $stage_dir/$design.spef
-    file copy -force $::env(INPUT_DRC) $stage_dir/drc.rpt
+    keep_route $stage_dir $design
+    set kept_route 1
 }
 
 # REPORTS
-report_paths $stage_dir eco
-set electrical [sta::max_slew_violation_count]
-incr electrical [sta::max_capacitance_violation_count]
-incr electrical [sta::max_fanout_violation_count]
-puts $summary "electrical_violations_after $electrical"
-puts $summary [join [timing_figures after] \n]
+if {$kept_route} {
+    puts $summary "router_violations $route_violations"
+    puts $summary "electrical_violations_after $electrical"
+    puts $summary [join $route_figures \n]
+} else {
+    report_paths $stage_dir eco
+    puts $summary "electrical_violations_after [electrical_violations]"
+    puts $summary [join [timing_figures after] \n]
+}
 close $summary

@@ -4,6 +4,7 @@ read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(LAYOUT_HOOKS)
 
 set stage_dir $::env(STAGE_DIR)
 set block [ord::get_db_block]
@@ -115,7 +116,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
     > $stage_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $stage_dir/hold_paths.rpt
-report_failing_paths -format tsv -file $stage_dir/failing_paths.tsv
+write_failing_paths $stage_dir/failing_paths.tsv
 
 # MISSES BY UNIT
 # Failing registers grouped by the units at both ends of their worst path.

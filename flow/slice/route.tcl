@@ -4,6 +4,7 @@ read_db $::env(INPUT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/common/timing_setup.tcl
+source $::env(LAYOUT_HOOKS)
 
 set stage_dir $::env(STAGE_DIR)
 set design $::env(DESIGN)
@@ -62,11 +63,12 @@ write_def $stage_dir/$design.def
 # PARASITICS
 # ASAP7 has one set of extraction rules, so both corners read one SPEF. A
 # route with violations is still extracted, for the ECO stage to judge.
-set faults {}
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 if {$violations > 0} {
-    set faults -allow_connection_faults
+    extract_despite_faults $rules
+} else {
+    extract_parasitics -ext_model_file $rules
 }
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$faults
 write_spef $stage_dir/$design.spef
 read_spef $stage_dir/$design.spef
 report_paths $stage_dir route

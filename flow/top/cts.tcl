@@ -5,6 +5,7 @@ read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(LAYOUT_HOOKS)
 
 # Clock wires run on M4 to M7, whose resistance is far below the platform's clock estimate.
 set_wire_rc -clock -layer M5
@@ -47,7 +48,7 @@ puts "took [llength $sram_pins] SRAM clock pins off their nets"
 # The skew bound keeps every port register within the sign-off window around the mean arrival. The
 # slices stay on the clock net, and the tree builder balances their pins against the clock tree
 # paths that their models state, so that the top's registers wait for the slices' own trees.
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW)
 set after_tree [cell_counts]
 report_cts -out_file $out_dir/cts.rpt
 
@@ -197,9 +198,9 @@ check_placement
 # REPORTS
 estimate_parasitics -placement
 write_clock_report $out_dir/clocks.rpt
-report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
     > $out_dir/setup_paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $out_dir/hold_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $out_dir/hold_paths.rpt
 report_clock_skew -digits 1 > $out_dir/skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 

@@ -6,6 +6,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/top/clock.tcl
+source $::env(LAYOUT_HOOKS)
 constrain_tree
 read_spef $::env(INPUT_SPEF)
 
@@ -15,9 +16,9 @@ read_spef $::env(INPUT_SPEF)
 proc violations {} {
     set counts {}
     foreach corner {slow fast} {
-        dict set counts setup_$corner [llength [find_timing_paths -path_delay max -corner $corner -slack_max 0 \
+        dict set counts setup_$corner [llength [find_timing_paths -path_delay max -scenes $corner -slack_max 0 \
             -group_path_count 100000 -endpoint_path_count 1]]
-        dict set counts hold_$corner [llength [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+        dict set counts hold_$corner [llength [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
             -group_path_count 100000 -endpoint_path_count 1]]
     }
     dict set counts slew [sta::max_slew_violation_count]
@@ -98,19 +99,18 @@ puts $summary [format "axi_clk_gap_after_ps %.1f" [crossing_gap $crossing]]
 set failing [tcl::mathop::+ {*}[dict values [violations]]]
 if {$failing > 0} {
     unset_dont_use $::env(HOLD_CELLS)
-    repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) \
-        -extract_args [list -ext_model_file $rules] \
-        -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+    repair_extracted_timing $::env(ECO_ROUNDS) 0 $::env(ECO_HOLD_MARGIN) [list -ext_model_file $rules] \
+        [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
     set_dont_use $::env(HOLD_CELLS)
     set changed 1
 }
 
 if {$changed} {
-    detailed_route -check_only -output_drc $out_dir/drc.rpt
+    drt::check_drc -output_file $out_dir/drc.rpt
     set report [open $out_dir/drc.rpt]
     puts $summary "router_violations [regexp -all -line {^violation type} [read $report]]"
     close $report
-    puts $summary "wiring_faults [check_wiring]"
+    puts $summary "wiring_faults [count_wiring_faults]"
 
     # The database and DEF are written before extraction, which drops the router's patches.
     write_db $out_dir/scu_top.odb
@@ -120,15 +120,17 @@ if {$changed} {
     read_spef $out_dir/scu_top.spef
     puts $summary [figures after]
 } else {
-    puts $summary "eco nothing fails, database unchanged"
+    # Nothing fails, so the database goes on unchanged and its figures stand as the stage's own.
+    puts $summary "eco_changed 0"
+    puts $summary [figures after]
     write_db $out_dir/scu_top.odb
     write_def $out_dir/scu_top.def
     file copy -force $::env(INPUT_SPEF) $out_dir/scu_top.spef
 }
 
-report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
     > $out_dir/setup_paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $out_dir/hold_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $out_dir/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 write_clock_report $out_dir/clocks.rpt
 close $summary

@@ -3,12 +3,10 @@ set out_dir $::env(STAGE_DIR)
 
 read_db $::env(INPUT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_HOOKS)
 set block [ord::get_db_block]
 
-# FILL
-# Fillers alone close the rows. Decap cells are left out, because their metal can break spacing to
-# wires that are already routed.
-filler_placement $::env(FILL_CELLS)
+source flow/top/fill.tcl
 
 # SUPPLIES
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -20,11 +18,11 @@ global_connect
 set summary [open $out_dir/final_summary.rpt w]
 check_placement -verbose -report_file_name $out_dir/placement.rpt
 set checks {}
-detailed_route -check_only -output_drc $out_dir/drc.rpt
+drt::check_drc -output_file $out_dir/drc.rpt
 set report [open $out_dir/drc.rpt]
 dict set checks router_violations [regexp -all -line {^violation type} [read $report]]
 close $report
-dict set checks wiring_faults [check_wiring]
+dict set checks wiring_faults [count_wiring_faults]
 dict set checks antenna [check_antennas -report_file $out_dir/antenna.rpt]
 set unplaced 0
 set unconnected 0

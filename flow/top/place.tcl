@@ -34,6 +34,12 @@ foreach inst [$block getInsts] {
 global_connect
 puts "swapped [llength $scan_flops] flops for their scan twins"
 
+# PORT BUFFERS
+# Each switching port meets one buffer, as sign-off's electrical check wants. Without them, 28 ports
+# that needed no hold cell reached logic straight (rst_n, axi_rst_n, some mem_rd_mask and s_axi
+# address bits). The clock ports are left to the tree.
+buffer_ports -inputs -outputs
+
 # REGISTER PLACEMENT
 # The memory-side port registers are packed against the west edge next to their pins, and the
 # mid-spine stage is packed in the middle of the spine level with the registers that feed it.

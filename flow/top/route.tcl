@@ -6,6 +6,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/top/clock.tcl
+source $::env(LAYOUT_HOOKS)
 constrain_tree
 
 proc timing_figures {stage} {
@@ -20,9 +21,9 @@ proc timing_figures {stage} {
     join $figures \n
 }
 
-# The router's own check, counted from its report.
+# The router's rule check, counted from its report.
 proc drc_count {file_name} {
-    detailed_route -check_only -output_drc $file_name
+    drt::check_drc -output_file $file_name
     set report [open $file_name]
     set count [regexp -all -line {^violation type} [read $report]]
     close $report
@@ -31,9 +32,9 @@ proc drc_count {file_name} {
 
 proc report_paths {stage} {
     global out_dir
-    report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
+    report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
         > $out_dir/${stage}_setup_paths.rpt
-    report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $out_dir/${stage}_hold_paths.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $out_dir/${stage}_hold_paths.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/${stage}_electrical.rpt
 }
 set summary [open $out_dir/route_summary.rpt w]
@@ -79,7 +80,7 @@ detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer $bottom_layer 
     -verbose 1
 puts $summary "router_violations [drc_count $out_dir/drc.rpt]"
 puts $summary "antenna [check_antennas -report_file $out_dir/antenna.rpt]"
-puts $summary "wiring_faults [check_wiring]"
+puts $summary "wiring_faults [count_wiring_faults]"
 
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $out_dir/scu_top.odb
