@@ -208,12 +208,10 @@ conflicts a beat moves one stage per cycle.
    * - 7
      - ``scu_crossbar``
      - grant: each bank takes its lowest pending lane, the others retry in
-       the next cycle. Write guard. The grants and the head's lanes are
-       registered.
+       the next cycle. Write guard.
    * - 8
      - ``scu_row_buffer``
-     - SRAM write registers (enable, address and data per bank), loaded
-       through an AND-OR of the stage 7 registers
+     - SRAM write registers (enable, address and data per bank)
    * - 9
      - macro
      - write captured
@@ -329,13 +327,14 @@ Granted lanes leave, and the head entry pops when all its lanes are granted.
 Beats are written in order, so the next entry waits. At most ``BANKS``
 survivors are written per cycle.
 
-Stage 7 registers each bank's grant as a one-hot lane vector, together with
-the data, word, buffer and phase of every lane of the head. Each bank's write
-data, word and buffer are an AND-OR of these registers in front of the stage 8
-registers, so the data select takes no part in the arbitration cycle and no
-cycle changes. The bank of every lane is decoded when its entry becomes the
-head. A beat's element data enters the crossbar queue in the cycle after
-stage 4 passes it on, one cycle ahead of its addresses.
+The bank of every lane is decoded when its entry becomes the head, so the
+grant starts from registered one-hot requests. Each bank's write data, word
+and buffer are selected in the grant cycle and registered at stage 7, so that
+the select is placed with the queue and only the stage 7 registers' wires
+cross to the banks. A select after the stage 7 edge was tried, and it drew the
+select's gates to the macro edges, where the router could not close. A beat's
+element data enters the crossbar queue in the cycle after stage 4 passes it
+on, one cycle ahead of its addresses.
 
 
 Queues and credits

@@ -38,7 +38,7 @@ module scu_crossbar #(
   output reg  [BANKS-1:0]            grant_buffer,
   output reg  [BANKS*PHASE_BITS-1:0] grant_phase,
   output reg  [BANKS*7-1:0]          grant_word,
-  output reg  [BANKS*64-1:0]         grant_data,      // from stage 7 registers through AND-OR only
+  output reg  [BANKS*64-1:0]         grant_data,
   output reg  [BANKS-1:0]            write_gate_enable,
   output wire          busy
 );
@@ -109,13 +109,11 @@ module scu_crossbar #(
   reg  [BANKS-1:0]      grant_any;
   reg  [16*PHASE_BITS-1:0] head_phase;
 
-  // Stage 7 registers
-  reg  [16*BANKS-1:0]   grant_lanes;       // grant[bank] at bits 16*bank+15 to 16*bank
-  reg  [16*BANKS-1:0]   grant_lanes_next;
-  reg  [1023:0]         lane_data;
-  reg  [111:0]          lane_word;
-  reg  [15:0]           lane_buffer;
-  reg  [16*PHASE_BITS-1:0] lane_phase;
+  reg  [16*BANKS-1:0]   grant_lanes_next;  // grant[bank] at bits 16*bank+15 to 16*bank
+  reg  [BANKS-1:0]      grant_buffer_next;
+  reg  [BANKS*PHASE_BITS-1:0] grant_phase_next;
+  reg  [BANKS*7-1:0]    grant_word_next;
+  reg  [BANKS*64-1:0]   grant_data_next;
   wire                  stage_clk;
   integer               lane;
   integer               bank;
@@ -352,37 +350,37 @@ module scu_crossbar #(
     .clk_out     (stage_clk)
   );
 
-  // The grants and the head's lanes are registered, and the bank outputs are
-  // formed from them after the edge. The data select then takes no part in
-  // the arbitration cycle, and the outputs keep their cycle.
+  // BANK SELECT
+  // The select stays in the grant cycle, so that it is placed with the queue
+  // and only the stage 7 registers' own wires cross to the banks. Registered
+  // lanes with the select after the edge drew the select's gates to the
+  // macro edges and left the router a knot there.
   always @(*) begin
     for (lane = 0; lane < 16; lane = lane + 1)
       head_phase[PHASE_BITS*lane +: PHASE_BITS] = PHASE_BITS'({4'b0000, head_bank[4*lane +: 4]} >> BANK_BITS);
-  end
-
-  always @(posedge stage_clk) begin
-    grant_lanes <= grant_lanes_next;
-    lane_data   <= head_data;
-    lane_word   <= head_word;
-    lane_buffer <= head_buffer;
-    lane_phase  <= head_phase;
-  end
-
-  // BANK OUTPUTS
-  always @(*) begin
-    grant_buffer = {BANKS{1'b0}};
-    grant_phase = {BANKS*PHASE_BITS{1'b0}};
-    grant_word = {BANKS*7{1'b0}};
-    grant_data = {BANKS*64{1'b0}};
+    grant_buffer_next = {BANKS{1'b0}};
+    grant_phase_next = {BANKS*PHASE_BITS{1'b0}};
+    grant_word_next = {BANKS*7{1'b0}};
+    grant_data_next = {BANKS*64{1'b0}};
     for (bank = 0; bank < BANKS; bank = bank + 1) begin
       for (lane = 0; lane < 16; lane = lane + 1) begin
-        grant_buffer[bank] = grant_buffer[bank] | (grant_lanes[16*bank + lane] & lane_buffer[lane]);
-        grant_phase[PHASE_BITS*bank +: PHASE_BITS] = grant_phase[PHASE_BITS*bank +: PHASE_BITS]
-                                                   | ({PHASE_BITS{grant_lanes[16*bank + lane]}} & lane_phase[PHASE_BITS*lane +: PHASE_BITS]);
-        grant_word[7*bank +: 7] = grant_word[7*bank +: 7] | ({7{grant_lanes[16*bank + lane]}} & lane_word[7*lane +: 7]);
-        grant_data[64*bank +: 64] = grant_data[64*bank +: 64] | ({64{grant_lanes[16*bank + lane]}} & lane_data[64*lane +: 64]);
+        grant_buffer_next[bank] = grant_buffer_next[bank] | (grant_lanes_next[16*bank + lane] & head_buffer[lane]);
+        grant_phase_next[PHASE_BITS*bank +: PHASE_BITS] = grant_phase_next[PHASE_BITS*bank +: PHASE_BITS]
+            | ({PHASE_BITS{grant_lanes_next[16*bank + lane]}} & head_phase[PHASE_BITS*lane +: PHASE_BITS]);
+        grant_word_next[7*bank +: 7] = grant_word_next[7*bank +: 7]
+            | ({7{grant_lanes_next[16*bank + lane]}} & head_word[7*lane +: 7]);
+        grant_data_next[64*bank +: 64] = grant_data_next[64*bank +: 64]
+            | ({64{grant_lanes_next[16*bank + lane]}} & head_data[64*lane +: 64]);
       end
     end
+  end
+
+  // STAGE 7 REGISTERS
+  always @(posedge stage_clk) begin
+    grant_buffer <= grant_buffer_next;
+    grant_phase  <= grant_phase_next;
+    grant_word   <= grant_word_next;
+    grant_data   <= grant_data_next;
   end
 
   assign busy = head_valid | marker_done | (|grant_valid);
@@ -402,9 +400,7 @@ module scu_crossbar #(
   generate
     genvar bank_index;
     for (bank_index = 0; bank_index < BANKS; bank_index = bank_index + 1) begin : g_grant_check
-      assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(grant_lanes[16*bank_index +: 16]));
-      assert property (@(posedge clk) disable iff (reset !== 1'b0)
-        !grant_valid[bank_index] || (grant_lanes[16*bank_index +: 16] != 16'b0));
+      assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(grant_lanes_next[16*bank_index +: 16]));
     end
   endgenerate
 

@@ -210,3 +210,13 @@ A dash means the stage was not reached in that run.
      - \-
      - not judged
      - \-
+   * - `slice-route-7 <slice-route-7.rst>`_
+     - scu_slice
+     - be5b464
+     - route, then stopped
+     - -524.7
+     - -250,127
+     - -77.3 (before ECO)
+     - \-
+     - 1,419
+     - see record
