@@ -1552,6 +1552,33 @@ module scu_tb;
     run_pass(beats, 1'b0);
   endtask
 
+  // As above, with the bucket's full row in buffer 0 or, turned, in buffer
+  // 1 after a first full row. Four buckets that share no bank close full
+  // rows together in the beat before the last, so the last beat's two rows
+  // wait for three cycles behind them in the row serializer.
+  task automatic waiting_close_pass(input int bucket, input bit turned);
+    read_beat_t beats[$];
+    int lanes[64];
+    bit [4:0] offset;
+    offset = 5'(rng.below(29));
+    write_config(4'hF, 32'h0, 32'hFFFF_FFFF, offset);
+    for (int n = turned ? 0 : 8; n < 49; n++) begin
+      for (int l = 0; l < 64; l++) begin
+        if (n == 8) begin
+          lanes[l] = l % 16 < 8 ? bucket : -1;
+        end else if (n < 16 || n == 48) begin
+          lanes[l] = bucket;
+        end else begin
+          lanes[l] = (bucket + 1 + 4 * ((l % 16) / 4)) % 16;
+        end
+      end
+      beats.push_back(make_beat(lanes, n == 48, offset));
+    end
+    rd_valid_percent = 100;
+    set_write_ready(WR_READY);
+    run_pass(beats, 1'b0);
+  endtask
+
   task automatic test_flush_next();
     read_beat_t beats[$];
     int lanes[64];
@@ -1559,7 +1586,7 @@ module scu_tb;
     int bucket_b[SLICES];
     bit [4:0] offset;
     bit [4:0] next_offset;
-    watchdog_cycles = 14000;
+    watchdog_cycles = 20000;
     offset = 5'(rng.below(29));
     next_offset = 5'((offset + 7) % 29);
     program_streams('1);
@@ -1568,7 +1595,8 @@ module scu_tb;
 
     // Pass 1 is flushed from the register bus after about 20 beats, with
     // the write streams stopped, and pass 2 starts at once with another
-    // digit offset. Its beats are the ones left waiting on mem_rd.
+    // digit offset and key range. Its beats are the ones left waiting on
+    // mem_rd, so its first beat is taken at the first edge that allows it.
     set_write_ready(WR_STOP);
     for (int n = 0; n < 360; n++) begin
       read_beat_t beat;
@@ -1589,6 +1617,8 @@ module scu_tb;
     feed(beats);
     wait_accepted(rd_accepted + 20);
     reg_write(REG_DIGIT_OFFSET, {27'd0, next_offset});
+    reg_write(REG_KEY_LO, 32'h5000_0000);
+    reg_write(REG_KEY_HI, 32'hCFFF_FFFF);
     pass_flush();
     wait_pass_end();
     pass_start();
@@ -1609,6 +1639,8 @@ module scu_tb;
 
     // START and FLUSH while a flush cannot finish: both buffers of a bucket
     // hold rows that cannot drain, so the flush beat waits at stage 4
+    reg_write(REG_KEY_LO, 32'h0);
+    reg_write(REG_KEY_HI, 32'hFFFF_FFFF);
     set_write_ready(WR_STOP);
     beats.delete();
     for (int s = 0; s < SLICES; s++) begin
@@ -1637,6 +1669,10 @@ module scu_tb;
     check_counters();
     for (int b = 0; b < 16; b++) begin
       full_and_flush_pass(b);
+    end
+    for (int b = 0; b < 16; b++) begin
+      waiting_close_pass(b, 1'b0);
+      waiting_close_pass(b, 1'b1);
     end
     check_counters();
   endtask
