@@ -220,3 +220,13 @@ A dash means the stage was not reached in that run.
      - \-
      - 1,419
      - see record
+   * - `slice-route-8 <slice-route-8.rst>`_
+     - scu_slice
+     - f1fe668
+     - final, GDS, views
+     - -349.5
+     - -220,986
+     - -0.2 (FF)
+     - \-
+     - 1,520
+     - 66.9% utilization
