@@ -10,7 +10,7 @@ synthesize = $(GATESYN) tools/synth.tcl 2>&1 | tee $(1)
 # for the steps that need the tool's own commands.
 LAYPNR ?= laypnr
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
-layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) 2>&1 | tee $(2)
+layout = env LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) 2>&1 | tee $(2)
 
 # SIMULATION
 # $(call simulate,FILE_LIST,TOP,SEED,LOG,PLUSARGS) on THREADS threads
