@@ -955,23 +955,26 @@ macros, at a width to height ratio of 1:1.2. The first estimate gives:
 
    * - item
      - first estimate
-     - from trial synthesis
+     - at RTL freeze
    * - standard-cell area
      - 11,500 um2
-     - set by the trial-synthesis run in runs/
+     - 14,157 um2
    * - macro area (32 x 8.36 x 33.6 um)
      - 8,989 um2
      - 8,989 um2
    * - core area at 56%
      - 36,590 um2
-     - follows from the measured cell area
-   * - width x height at 1:1.2
+     - 41,478 um2 (55.8% on whole rows and sites)
+   * - core, width x height at 1:1.2
      - 174.6 x 209.5 um, planned as 175 x 210 um
-     - follows from the measured cell area
+     - 185.76 x 223.29 um
+   * - die, with the 1.08 um margin
+     - \-
+     - 187.920 x 225.536 um
 
-The right-hand column is filled from the trial-synthesis run and its record
-in runs/. Until then the flow derives the outline from the synthesized area
-itself, and the die and the bump count below follow the outline.
+The right-hand column holds the synthesized netlist of the frozen RTL
+(run slice-route-8). The flow derives the outline from the synthesized area
+at every run, so an RTL change after freeze shows up as a new outline.
 
 A ``fakeregfile_128x64`` is 8.36 x 33.6 um with all its pins on one long
 edge, so 32 of them need 1,075 um of pin edge, and the slice's edges could hold
@@ -1021,7 +1024,12 @@ global route of the top sets its final height. The M6 straps stay narrow in
 the spine's west band.
 
 The die is then 2 x 175 + 10 = 360 um wide and 2 x 210 + 240 = 660 um high,
-about 360 x 660 um.
+about 360 x 660 um, by the first estimate. The first global routes of the
+placed top overflowed beside the west corners of the slices with a 240 um
+spine, and the floorplan settled at a spine of 370 um. With the frozen slice
+outline the top's die is 385.884 x 821.340 um: two slices and the 10 um
+channel (about 10 um) across, and two slices and the spine, rounded to whole row pairs,
+from south to north.
 
 
 Power grid

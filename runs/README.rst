@@ -229,4 +229,14 @@ A dash means the stage was not reached in that run.
      - -0.2 (FF)
      - \-
      - 1,520
-     - 66.9% utilization
+     - 18,756
+   * - `top-route-4 <top-route-4.rst>`_
+     - scu_top
+     - 48c347c
+     - final, GDS
+     - +3.2
+     - 0
+     - 5.7 (FF)
+     - 2,803 (all with free tracks)
+     - 0
+     - 25,594 (placed)
