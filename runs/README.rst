@@ -240,3 +240,13 @@ A dash means the stage was not reached in that run.
      - 2,803 (all with free tracks)
      - 0
      - 25,594 (placed)
+   * - `slice-signoff-2 <slice-signoff-2.rst>`_
+     - scu_slice
+     - 1feac01
+     - whole sign-off of slice-route-8
+     - -330.0 (SS)
+     - -188,300
+     - -11.9 (FF)
+     - \-
+     - 1,789 markers, 115 DRC
+     - 18,535
