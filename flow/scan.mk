@@ -40,10 +40,10 @@ $(TOP_DIR)/stitch/$(TOP).def $(TOP_DIR)/stitch/$(TOP).v $(TOP_DIR)/stitch/chains
 # Every chain is shifted with scan_en held high and both clock ports on one
 # clock, and each scan_out bit is compared with the bit that entered its chain
 # a chain length before. At the top the four slices' own netlists carry bits
-# 127 to 0. The netlists default to the stitch stage's and can be pointed at a
-# later stage's.
-SCAN_SIM_SLICE_NETLIST ?= $(SLICE_DIR)/stitch/$(SLICE).v
-SCAN_SIM_TOP_NETLIST ?= $(TOP_DIR)/stitch/$(TOP).v
+# 127 to 0. The netlists default to the final stage's, with the tree, hold
+# and repair cells in the chains, and can be pointed at the stitch stage's.
+SCAN_SIM_SLICE_NETLIST ?= $(SLICE_DIR)/final/$(SLICE).v
+SCAN_SIM_TOP_NETLIST ?= $(TOP_DIR)/final/$(TOP).v
 SCAN_SIM_THREADS ?= 2
 SCAN_SIM_SLICE_MODELS := sim/ICGx1_ASAP7_75t_L.v sim/fakeregfile_128x64.v
 SCAN_SIM_TOP_MODELS := sim/ICGx1_ASAP7_75t_L.v sim/fakeregfile_128x64.v sim/fakeregfile_32x46.v sim/fakeram7_64x28.v
