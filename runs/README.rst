@@ -250,3 +250,13 @@ A dash means the stage was not reached in that run.
      - \-
      - 1,789 markers, 115 DRC
      - 18,535
+   * - `top-signoff-2 <top-signoff-2.rst>`_
+     - scu_top
+     - 1860dd1
+     - whole sign-off of top-route-4, stopped at 49 min
+     - +1.5 (SS); min_period -364.5 on slice pins
+     - see record
+     - 6.0 (FF)
+     - \-
+     - not judged
+     - \-
