@@ -260,3 +260,13 @@ A dash means the stage was not reached in that run.
      - \-
      - not judged
      - \-
+   * - `flat-timing-2 <flat-timing-2.rst>`_
+     - both
+     - ae67b64
+     - flat timing of slice-route-8 and top-route-4
+     - +2.0 top, -370.5 in slices
+     - \-
+     - -0.2 (FF, in a slice)
+     - \-
+     - \-
+     - \-
