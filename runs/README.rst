@@ -270,3 +270,13 @@ A dash means the stage was not reached in that run.
      - \-
      - \-
      - \-
+   * - `top-signoff-3 <top-signoff-3.rst>`_
+     - scu_top
+     - 32a9401
+     - the rest of top-signoff-2's checks, stopped at 50 min
+     - \-
+     - \-
+     - \-
+     - \-
+     - not judged
+     - \-
