@@ -280,3 +280,13 @@ A dash means the stage was not reached in that run.
      - \-
      - not judged
      - \-
+   * - `slice-place-4 <slice-place-4.rst>`_
+     - scu_slice
+     - e0b1370 (scratch copies of the floorplan and placement scripts)
+     - placement and a global route, three variants
+     - -69.0 placed, -254.9 on global routes (gaps); -499.1 without
+     - -4,994 placed (gaps)
+     - 22.4 (ideal clocks, gaps)
+     - none short of free tracks (gaps); 32% of the die over capacity without
+     - \-
+     - 17,370 (gaps)

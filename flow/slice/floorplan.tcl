@@ -69,9 +69,19 @@ puts $report [format "utilization %.1f %%" [expr {100 * ($cell_area + $macro_are
 # are twice as wide. Each column holds four macros, two banks of two, and
 # stands against the north edge of the core, which leaves the band along the
 # south (spine) edge to the ports and the input pipeline.
+#
+# The macros block M1 to M4, so over a pair of columns only M6 runs east-west,
+# and two thirds of that is the slice's. In slice-route-8 the global route
+# found some 1,150 nets over each central pair on M6, against about 1,000 free
+# tracks, and overflowed there, up to 151%. A gap of 4.32 um (16 rows) between
+# the macros of a column, kept free of rows by the macros' halos, gives each
+# pair three east-west passages on M2 and M4: at placement the global route of
+# the run with gaps had no gcell short of free tracks, where the one without
+# them had 32% of the die over what detailed routing can fill.
 set pair_width [expr {2 * $macro_width}]
 set channel [expr {(($core_urx - $core_llx) - 4 * $pair_width) / 8.0}]
-set column_height [expr {4 * $macro_height}]
+set gap 4.32
+set column_height [expr {4 * $macro_height + 3 * $gap}]
 set column_lly [expr {floor(($core_ury - $column_height) / 0.048) * 0.048}]
 set band_height [expr {$column_lly - $core_lly}]
 if {$channel < 6.0 || $band_height < 20.0} {
@@ -94,13 +104,14 @@ proc compare_keys {a b} {
 }
 set macros [lsort -command compare_keys $macros]
 
-# Pin side halo for buffers and wires at the pins, row halo at the column ends.
+# Pin side halo for buffers and wires at the pins. The row halo of half a gap
+# takes the rows out of the gaps and leaves half a gap at the column ends.
 # Each pair's west edge sits 0.270 um past a step of 0.432 um (8 sites, 9 M5
 # and 12 M3 tracks), where the M3 and M5 tracks pass clear of the macro pins
 # on both pin edges. At other offsets the router's pin wires met the macros'
 # M4 supply bars, with shorts and spacing faults along whole columns.
 set halo_x 2.16
-set halo_y 1.08
+set halo_y [expr {$gap / 2}]
 set index 0
 foreach inst $macros {
     set bank [expr {$index / 2}]
@@ -117,7 +128,7 @@ foreach inst $macros {
         set x [expr {$pair_llx + $macro_width}]
         set orientation MY
     }
-    set y [expr {$column_lly + $row * $macro_height}]
+    set y [expr {$column_lly + $row * ($macro_height + $gap)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     odb::dbBox_create $inst [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}] \
