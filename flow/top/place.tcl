@@ -40,6 +40,25 @@ puts "swapped [llength $scan_flops] flops for their scan twins"
 # address bits). The clock ports are left to the tree.
 buffer_ports -inputs -outputs
 
+# Timing repair after the tree took two of these buffers out again in top-route-4, which left
+# s_axi_awvalid and s_axi_wvalid reaching logic straight (top-signoff-2). The buffer next to
+# each port is kept with dont_touch from here on. The scan_out buffers are left free until the
+# chains are stitched, which reconnects them, and the tree stage holds them too.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    if {[string match scan_out* [$bterm getName]]} { continue }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "port buffers held: $port_buffers"
+
 # REGISTER PLACEMENT
 # The memory-side port registers are packed against the west edge next to their pins, and the
 # mid-spine stage is packed in the middle of the spine level with the registers that feed it.
