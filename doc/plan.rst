@@ -979,13 +979,21 @@ at every run, so an RTL change after freeze shows up as a new outline.
 A ``fakeregfile_128x64`` is 8.36 x 33.6 um with all its pins on one long
 edge, so 32 of them need 1,075 um of pin edge, and the slice's edges could hold
 only about 16 facing the logic. The macros therefore stand in interior
-columns of four, 134.4 um tall. The columns are placed back to back in pairs,
-so each pair is 16.7 um wide with both pin edges facing a logic channel, and
-the four pairs take 67 um of the slice's width. Each bank's two macros share
-a column. The ports and the input pipeline take the band along the spine
-edge, the crossbar and the write registers sit in the channels between the
-macro columns, and the drain runs from the channels back to the output pins
-on the spine edge.
+columns of four. The columns are placed back to back in pairs, so each pair
+is 16.7 um wide with both pin edges facing a logic channel, and the four
+pairs take 67 um of the slice's width. Each bank's two macros share a
+column.
+
+A macro blocks M1 to M4, so over a pair of columns the only east-west layer
+is M6, of which the slice keeps two tracks in three. Abutted, the columns
+(134.4 um tall) left the channels' logic too few east-west tracks across the
+pairs, and the global route overflowed there (runs slice-route-8 and
+slice-place-4). The macros of a column therefore stand 4.32 um (16 rows)
+apart. The gaps hold no rows, so each pair has three passages for M2 and M4
+wires, and a column is 147.36 um tall. The band along the spine edge is
+75.9 um high, and the ports and the input pipeline take it. The crossbar
+and the write registers sit in the channels between the macro columns, and
+the drain runs from the channels back to the output pins on the spine edge.
 
 The slice has 2,339 ports, all on its spine edge on the vertical layers M3
 and M5. Over 175 um that is 13.4 pins per um, against 48 tracks per um on the
