@@ -77,7 +77,7 @@ SLICE_ECO_ELECTRICAL ?= 0
 
 eco-slice: $(SLICE_DIR)/eco/$(SLICE).odb
 
-$(SLICE_DIR)/eco/inputs.sha256: $(SLICE_DIR)/route/$(SLICE).odb $(SLICE_DIR)/route/$(SLICE).spef flow/slice/eco.tcl flow/common/via_resistance.tcl \
+$(SLICE_DIR)/eco/inputs.sha256: $(SLICE_DIR)/route/$(SLICE).odb $(SLICE_DIR)/route/$(SLICE).spef flow/slice/eco.tcl \
                                 flow/common/timing_setup.tcl $(LAYOUT_HOOKS) $(SLICE_FUNC_SDC) $(SLICE_BACK_SCRIPTS) FORCE
 	$(call content_stamp,$^,layers=$(SLICE_SIGNAL_LAYERS) setup=$(SLICE_SETUP_MARGIN) hold=$(SLICE_ECO_HOLD_MARGIN) \
 	  dont_use=$(SLICE_LAYOUT_DONT_USE) calls=$(SLICE_ECO_ROUTE_CALLS) seconds=$(SLICE_ECO_ROUTE_SECONDS) \

@@ -158,7 +158,7 @@ TOP_LAYER_ADJUSTMENT ?= 0.25
 
 route-top: $(TOP_DIR)/route/$(TOP).odb
 
-$(TOP_DIR)/route/inputs.sha256: $(TOP_DIR)/cts/$(TOP).odb flow/top/route.tcl flow/common/via_resistance.tcl $(TOP_BACK_SCRIPTS) $(TOP_FUNC_SDC) FORCE
+$(TOP_DIR)/route/inputs.sha256: $(TOP_DIR)/cts/$(TOP).odb flow/top/route.tcl $(TOP_BACK_SCRIPTS) $(TOP_FUNC_SDC) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),layers=$(TOP_SIGNAL_LAYERS) clock=$(TOP_CLOCK_LAYERS) \
 	  adjustment=$(TOP_LAYER_ADJUSTMENT) setup=$(TOP_SETUP_MARGIN) hold=$(TOP_HOLD_MARGIN) hold_cells=$(TOP_HOLD_CELLS) \
 	  delay=$(TOP_AXI_DELAY_CELL))
@@ -178,7 +178,7 @@ TOP_ECO_HOLD_MARGIN ?= 3
 
 eco-top: $(TOP_DIR)/eco/$(TOP).odb
 
-$(TOP_DIR)/eco/inputs.sha256: $(TOP_DIR)/route/$(TOP).odb $(TOP_DIR)/route/$(TOP).spef flow/top/eco.tcl flow/common/via_resistance.tcl \
+$(TOP_DIR)/eco/inputs.sha256: $(TOP_DIR)/route/$(TOP).odb $(TOP_DIR)/route/$(TOP).spef flow/top/eco.tcl \
                               $(TOP_BACK_SCRIPTS) $(TOP_FUNC_SDC) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),rounds=$(TOP_ECO_ROUNDS) hold=$(TOP_ECO_HOLD_MARGIN) \
 	  hold_cells=$(TOP_HOLD_CELLS) delay=$(TOP_AXI_DELAY_CELL) layers=$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS))

@@ -5,27 +5,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/common/timing_setup.tcl
 source $::env(LAYOUT_HOOKS)
+read_spef $::env(INPUT_SPEF)
 
 set stage_dir $::env(STAGE_DIR)
 set design $::env(DESIGN)
 set block [ord::get_db_block]
 set summary [open $stage_dir/eco_summary.rpt w]
-
-# PARASITICS OF THE ROUTE
-# The route is extracted again with the vias' resistance, which the route
-# stage's extraction left at 0 ohm. In slice-signoff-2 hold at FF read 11.7
-# ps worse in sign-off than on that extraction.
-source flow/common/via_resistance.tcl
-set route_spef $stage_dir/route.spef
-set route_faults [regexp -all -line {^violation type} [read [set drc_file [open $::env(INPUT_DRC)]]]]
-close $drc_file
-if {$route_faults > 0} {
-    extract_despite_faults $::env(PLATFORM_DIR)/rcx_patterns.rules
-} else {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-}
-write_spef $route_spef
-read_spef $route_spef
 puts $summary [join [timing_figures before] \n]
 
 # VIOLATIONS
@@ -81,7 +66,7 @@ proc net_signatures {block} {
 proc keep_route {stage_dir design} {
     file copy -force $::env(INPUT_DB) $stage_dir/$design.odb
     file copy -force $::env(INPUT_DEF) $stage_dir/$design.def
-    file copy -force $stage_dir/route.spef $stage_dir/$design.spef
+    file copy -force $::env(INPUT_SPEF) $stage_dir/$design.spef
     file copy -force $::env(INPUT_DRC) $stage_dir/drc.rpt
 }
 

@@ -9,9 +9,6 @@ source flow/top/clock.tcl
 source $::env(LAYOUT_HOOKS)
 constrain_tree
 read_spef $::env(INPUT_SPEF)
-# The route stage extracted with the platform's via resistance; its database was written before
-# that, so the ECO's own extractions set it again.
-source flow/common/via_resistance.tcl
 
 # VIOLATIONS
 # Setup at the slow corner, hold at both, and the slew, capacitance and fanout limits, all on the

@@ -87,10 +87,7 @@ write_db $out_dir/scu_top.odb
 write_def $out_dir/scu_top.def
 
 # PARASITICS
-# ASAP7 has one set of extraction rules, so both corners read one SPEF. The
-# vias are counted at the platform's resistance, which the technology LEF
-# leaves out; the database keeps it for the ECO's extractions.
-source flow/common/via_resistance.tcl
+# ASAP7 has one set of extraction rules, so both corners read one SPEF.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out_dir/scu_top.spef
 read_spef $out_dir/scu_top.spef
