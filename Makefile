@@ -280,7 +280,8 @@ signoff-lock:
 function-slice: $(VIEWS)
 	$(SIGNOFF) run signoff/$(SLICE).toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(SLICE).function
 
-function-top: $(VIEWS)
+# The top's sign-off takes the slice's logic netlist as the slice's model.
+function-top: $(VIEWS) $(SLICE_DIR)/final/$(SLICE).logic.v
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).function
 
 early-slice: $(VIEWS) $(SLICE_DIR)/place/$(SLICE).def
@@ -328,8 +329,8 @@ flow-gate-bad: scripts/flow_gate.py tests/cases/flow_gate_bad.rpt
 # Two lanes run side by side: the function checks on four threads, and the
 # flow of both levels with the checks that read it. Every step runs, each into
 # its own log, and CI fails if any step fails.
-CI_FUNCTION_STEPS := function-top function-slice xcheck-top xcheck-bad-top flow-gate-bad
-CI_FLOW_STEPS := final-slice views-slice-corners check-floorplan-slice check-floorplan-bad-slice picture-slice \
+CI_FUNCTION_STEPS := function-slice xcheck-top xcheck-bad-top flow-gate-bad
+CI_FLOW_STEPS := final-slice function-top views-slice-corners check-floorplan-slice check-floorplan-bad-slice picture-slice \
                  flow-gate-slice scan-sim-slice scan-sim-bad-slice prove-slice prove-bad-slice early-slice \
                  final-top check-floorplan-top check-floorplan-bad-top picture-top flow-gate-top scan-sim-top \
                  prove-top early-top targets targets-bad flat-timing flat-timing-bad

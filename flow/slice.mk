@@ -102,7 +102,7 @@ SLICE_FILL_CELLS := $(foreach vt,L SL,$(addsuffix _ASAP7_75t_$(vt),$(SLICE_FILL_
 SLICE_GDS := $(CELL_GDS) $(CELL_GDS_SLVT)
 SLICE_REQUIRE_CLEAN ?= 0
 
-final-slice: $(SLICE_DIR)/final/$(SLICE).gds $(SLICE_DIR)/final/$(SLICE).png
+final-slice: $(SLICE_DIR)/final/$(SLICE).gds $(SLICE_DIR)/final/$(SLICE).png $(SLICE_DIR)/final/$(SLICE).logic.v
 
 $(SLICE_DIR)/final/inputs.sha256: $(SLICE_DIR)/eco/$(SLICE).odb $(SLICE_DIR)/eco/$(SLICE).spef flow/slice/final.tcl \
                                   flow/common/timing_setup.tcl $(SLICE_FUNC_SDC) $(SLICE_BACK_SCRIPTS) FORCE
@@ -123,3 +123,12 @@ $(SLICE_DIR)/final/$(SLICE).png: $(SLICE_DIR)/final/$(SLICE).def flow/common/pic
 	QT_QPA_PLATFORM=offscreen HIDE_LAYERS="M2 M3 M4 M5" TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SLICE_LEFS)" \
 	DEF_FILE=$< IMAGE=$@ $(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit flow/common/picture.tcl \
 	2>&1 | tee $(@D)/picture.log
+
+# LOGIC NETLIST
+# The final netlist without its tap cells, which have no logic. The top's
+# sign-off takes it as the model of the slice, so that the top's gate-level
+# runs simulate the slices' gates too.
+$(SLICE_DIR)/final/$(SLICE).logic.v: $(SLICE_DIR)/final/$(SLICE).v
+	grep -v -E '^\s*TAPCELL_ASAP7_75t_L \S+ \(\);$$' $< > $@.next
+	! grep -q TAPCELL $@.next
+	mv -f $@.next $@

@@ -42,8 +42,14 @@ name = "fakeram7_64x28"
 lib = { typical = "build/views/fakeram7_64x28.lib" }
 model = ["sim/fakeram7_64x28.v"]
 
+# The slice's model is its final netlist without tap cells, so that the top's
+# gate-level runs simulate the slices' gates. With the slice's RTL there, its
+# assertions judged its state in the two edges before the top's synchronous
+# reset reaches it from a random start, and every run failed at time 0
+# (top-signoff-2).
 [[macro]]
 name = "scu_slice"
+model = ["build/scu_slice/final/scu_slice.logic.v"]
 lef = "build/scu_slice/abstract/scu_slice.lef"
 gds = "build/scu_slice/final/scu_slice.gds"
 lib = { slow = "build/scu_slice/abstract/scu_slice_slow.lib", typical = "build/scu_slice/abstract/scu_slice_typical.lib", fast = "build/scu_slice/abstract/scu_slice_fast.lib" }
