@@ -7,11 +7,15 @@ proc write_failing_paths {file_name} {
 
 # CLOCK TREE
 # With pin_latency set to built, a latency set on a register clock pin is
-# built into the tree as skew, not timed as ideal.
-proc build_clock_tree {max_skew max_slew {pin_latency ideal}} {
+# built into the tree as skew, not timed as ideal. A useful_skew above 0 lets
+# the tree spend up to that much skew on data paths where it pays.
+proc build_clock_tree {max_skew max_slew {pin_latency ideal} {useful_skew 0}} {
     set options {}
     if {$pin_latency eq "built"} {
         lappend options -latency_as_skew
+    }
+    if {$useful_skew > 0} {
+        lappend options -useful_skew $useful_skew
     }
     clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew {*}$options
 }
