@@ -7,15 +7,11 @@ proc write_failing_paths {file_name} {
 
 # CLOCK TREE
 # With pin_latency set to built, a latency set on a register clock pin is
-# built into the tree as skew, not timed as ideal. A useful_skew above 0 lets
-# the tree spend up to that much skew on data paths where it pays.
-proc build_clock_tree {max_skew max_slew {pin_latency ideal} {useful_skew 0}} {
+# built into the tree as skew, not timed as ideal.
+proc build_clock_tree {max_skew max_slew {pin_latency ideal}} {
     set options {}
     if {$pin_latency eq "built"} {
         lappend options -latency_as_skew
-    }
-    if {$useful_skew > 0} {
-        lappend options -useful_skew $useful_skew
     }
     clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew {*}$options
 }
@@ -27,9 +23,15 @@ proc repair_hold_misses {margin} {
 
 # Rounds of repair on extracted parasitics, each routed and extracted again.
 # A round that leaves timing or the route worse is taken back.
-proc repair_extracted_timing {rounds setup_margin hold_margin extract_options route_options} {
+# With gains set to any, a round is routed for any gain, and a narrow miss
+# at the end may move the clocks of late registers.
+proc repair_extracted_timing {rounds setup_margin hold_margin extract_options route_options {gains needed}} {
+    set options {}
+    if {$gains eq "any"} {
+        lappend options -all_gains
+    }
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args $extract_options -route_args $route_options
+        -extract_args $extract_options -route_args $route_options {*}$options
 }
 
 # ROUTING
