@@ -9,15 +9,22 @@ SLICE_BACK_SCRIPTS := $(SLICE_LAYOUT_SCRIPTS)
 # CLOCK TREE AND REPAIR SETTINGS
 # Skew in ps over the whole tree, and clock slew in ps at the slow corner,
 # below sign-off's 60 ps at typical. The tree stage repairs hold to a margin
-# in ps. The ECO on extracted parasitics takes no margin, since one of 5 ps
-# there added 2,772 hold cells for 15 ends that missed and rerouted their
-# nets, and it repairs only the ends that miss.
+# in ps. The ECO on extracted parasitics repairs only the ends under its own
+# margin and leaves the rest as they are. On the slice with abutted macro
+# columns a margin of 5 ps there padded every end that met narrowly (2,772
+# hold cells for 15 ends that missed) and reopened the route, so it was 0.
+# With the gaps, the slice of slice-route-9 had 32 ends under 5 ps, and
+# sign-off read hold at FF 3.0 ps below the flow's +0.1 ps, so it is 5 ps.
 SLICE_CTS_MAX_SKEW ?= 30
 SLICE_CTS_MAX_SLEW ?= 50
 SLICE_MACRO_CLOCK_EARLY ?= 60
 SLICE_SETUP_MARGIN ?= 5
+# The tree stage may repair setup to a wider margin. In slice-route-10 one of
+# 30 ps took setup after the tree from +1.6 ps to +20.2 ps, and on the
+# extracted route from -65.2 ps to -73.2 ps, so it stays at the common 5 ps.
+SLICE_CTS_SETUP_MARGIN ?= $(SLICE_SETUP_MARGIN)
 SLICE_HOLD_MARGIN ?= 5
-SLICE_ECO_HOLD_MARGIN ?= 0
+SLICE_ECO_HOLD_MARGIN ?= 5
 
 slice_back_env = $(call layout_env,$(SLICE),$(1),$(SLICE_LIBS),$(SLICE_LEFS)) \
                  FAST_LIB_FILES="$(SLICE_FAST_LIBS)" DONT_USE_CELLS="$(SLICE_LAYOUT_DONT_USE)" \
@@ -30,10 +37,10 @@ $(SLICE_DIR)/cts/inputs.sha256: $(SLICE_CTS_INPUT) flow/slice/cts.tcl flow/commo
                                 $(SLICE_FUNC_SDC) $(SLICE_BACK_SCRIPTS) FORCE
 	$(call content_stamp,$^,skew=$(SLICE_CTS_MAX_SKEW) slew=$(SLICE_CTS_MAX_SLEW) \
 	  macro_early=$(SLICE_MACRO_CLOCK_EARLY) \
-	  setup=$(SLICE_SETUP_MARGIN) hold=$(SLICE_HOLD_MARGIN) dont_use=$(SLICE_LAYOUT_DONT_USE))
+	  setup=$(SLICE_CTS_SETUP_MARGIN) hold=$(SLICE_HOLD_MARGIN) dont_use=$(SLICE_LAYOUT_DONT_USE))
 
 $(SLICE_DIR)/cts/$(SLICE).odb: $(SLICE_DIR)/cts/inputs.sha256
-	$(call slice_back_env,$(@D)) INPUT_DB=$(SLICE_CTS_INPUT) \
+	$(call slice_back_env,$(@D)) INPUT_DB=$(SLICE_CTS_INPUT) SETUP_MARGIN=$(SLICE_CTS_SETUP_MARGIN) \
 	CTS_MAX_SKEW=$(SLICE_CTS_MAX_SKEW) CTS_MAX_SLEW=$(SLICE_CTS_MAX_SLEW) \
 	MACRO_CLOCK_EARLY=$(SLICE_MACRO_CLOCK_EARLY) \
 	$(call layout,flow/slice/cts.tcl,$(@D)/cts.log)
@@ -66,14 +73,23 @@ $(SLICE_DIR)/route/$(SLICE).def $(SLICE_DIR)/route/$(SLICE).spef: $(SLICE_DIR)/r
 
 # ECO
 # The router is called up to SLICE_ECO_ROUTE_CALLS more times, each for at
-# most SLICE_ECO_ROUTE_SECONDS, while its count of violations falls. The
-# slew and load repair is left out (SLICE_ECO_ELECTRICAL=0): on the clean
-# route of slice-route-6 it added 390 buffers, and four router calls in 30
-# minutes still left 1,404 violations, so the round was dropped. Hold and
-# threshold swaps alone routed clean in 9 s.
+# most SLICE_ECO_ROUTE_SECONDS, while its count of violations falls. A round
+# that ends with more violations than the route stage left is dropped.
+# On the slice with abutted macro columns the slew and load repair and any
+# setup move but threshold swaps reopened the route (slice-route-6: 390
+# buffers, 1,404 violations after four router calls), so both were left out.
+# With the gaps between the macros the route stage routes clean in about 80
+# s. Setup repair with every move in the first round (SLICE_ECO_SETUP_MOVES =
+# all, with SLICE_ECO_ELECTRICAL = 1) then left setup at -114.4 ps where
+# threshold swaps alone had left -28.7 ps (slice-route-10 against
+# slice-route-9). The first round therefore keeps to threshold swaps and hold,
+# and up to SLICE_ECO_ROUNDS rounds of repair on extracted parasitics follow,
+# which repair setup, hold and the limits with every move.
 SLICE_ECO_ROUTE_CALLS ?= 3
 SLICE_ECO_ROUTE_SECONDS ?= 900
 SLICE_ECO_ELECTRICAL ?= 0
+SLICE_ECO_SETUP_MOVES ?= vt_swap
+SLICE_ECO_ROUNDS ?= 8
 
 eco-slice: $(SLICE_DIR)/eco/$(SLICE).odb
 
@@ -81,14 +97,14 @@ $(SLICE_DIR)/eco/inputs.sha256: $(SLICE_DIR)/route/$(SLICE).odb $(SLICE_DIR)/rou
                                 flow/common/timing_setup.tcl $(LAYOUT_HOOKS) $(SLICE_FUNC_SDC) $(SLICE_BACK_SCRIPTS) FORCE
 	$(call content_stamp,$^,layers=$(SLICE_SIGNAL_LAYERS) setup=$(SLICE_SETUP_MARGIN) hold=$(SLICE_ECO_HOLD_MARGIN) \
 	  dont_use=$(SLICE_LAYOUT_DONT_USE) calls=$(SLICE_ECO_ROUTE_CALLS) seconds=$(SLICE_ECO_ROUTE_SECONDS) \
-	  electrical=$(SLICE_ECO_ELECTRICAL))
+	  electrical=$(SLICE_ECO_ELECTRICAL) setup_moves=$(SLICE_ECO_SETUP_MOVES) rounds=$(SLICE_ECO_ROUNDS))
 
 $(SLICE_DIR)/eco/$(SLICE).odb: $(SLICE_DIR)/eco/inputs.sha256
 	$(call slice_back_env,$(@D)) INPUT_DB=$(SLICE_DIR)/route/$(SLICE).odb INPUT_DEF=$(SLICE_DIR)/route/$(SLICE).def \
 	INPUT_SPEF=$(SLICE_DIR)/route/$(SLICE).spef INPUT_DRC=$(SLICE_DIR)/route/drc.rpt \
 	ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) ECO_ROUTE_CALLS=$(SLICE_ECO_ROUTE_CALLS) \
 	ECO_ROUTE_SECONDS=$(SLICE_ECO_ROUTE_SECONDS) ECO_ELECTRICAL=$(SLICE_ECO_ELECTRICAL) \
-	SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) $(call layout,flow/slice/eco.tcl,$(@D)/eco.log)
+	ECO_SETUP_MOVES="$(SLICE_ECO_SETUP_MOVES)" ECO_ROUNDS=$(SLICE_ECO_ROUNDS) SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) $(call layout,flow/slice/eco.tcl,$(@D)/eco.log)
 
 $(SLICE_DIR)/eco/$(SLICE).def $(SLICE_DIR)/eco/$(SLICE).spef: $(SLICE_DIR)/eco/$(SLICE).odb ;
 

@@ -290,3 +290,53 @@ A dash means the stage was not reached in that run.
      - none short of free tracks (gaps); 32% of the die over capacity without
      - \-
      - 17,370 (gaps)
+   * - `slice-route-9 <slice-route-14.rst>`_
+     - scu_slice
+     - 575df96
+     - final database and views, gaps between the macros
+     - -28.7
+     - \-
+     - 0.1 (FF)
+     - 14.4% of the die over capacity at global route, none short of free tracks
+     - 0
+     - 18,502
+   * - `slice-route-10 <slice-route-14.rst>`_
+     - scu_slice
+     - uncommitted settings after 575df96 (tree setup margin 30, ECO with every move), see record
+     - final database
+     - -114.4
+     - -2,879
+     - 4.4 (FF)
+     - as slice-route-9
+     - 0
+     - \-
+   * - `slice-route-11 <slice-route-14.rst>`_
+     - scu_slice
+     - as slice-route-10, with 3 repair rounds
+     - final database
+     - -79.0
+     - -2,778
+     - 5.1 (FF)
+     - as slice-route-9
+     - 0
+     - \-
+   * - `slice-route-13 <slice-route-14.rst>`_
+     - scu_slice
+     - as slice-route-11, rounds for any gain
+     - final database
+     - -51.5
+     - -1,581
+     - 5.1 (FF)
+     - as slice-route-9
+     - 0
+     - \-
+   * - `slice-route-14 <slice-route-14.rst>`_
+     - scu_slice
+     - the commit of this record
+     - final database and views
+     - +12.7
+     - 0
+     - 5.1 (FF)
+     - as slice-route-9
+     - 0
+     - 18,512

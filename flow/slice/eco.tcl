@@ -70,9 +70,9 @@ proc keep_route {stage_dir design} {
     file copy -force $::env(INPUT_DRC) $stage_dir/drc.rpt
 }
 
-# Slew, capacitance and fanout are repaired only with ECO_ELECTRICAL set,
-# because the buffers of that repair reopened a clean route in the
-# congested middle of the slice.
+# Slew, capacitance and fanout are repaired only with ECO_ELECTRICAL set.
+# The buffers of that repair reopened a clean route in the congested middle
+# of the slice with abutted macro columns (slice-route-6).
 set electrical_repair [expr {$::env(ECO_ELECTRICAL) && $electrical > 0}]
 set kept_route 0
 if {$setup_fails || $hold_fails || $electrical_repair} {
@@ -88,12 +88,19 @@ if {$setup_fails || $hold_fails || $electrical_repair} {
     if {$electrical_repair} {
         repair_design
     }
-    # Setup is repaired by threshold swaps alone, which keep every cell's
-    # size and pins and so every routed wire. Buffering and resizing on the
-    # routed slice touched some 18,000 nets and left the router six times the
-    # violations that it had started from.
+    # With ECO_SETUP_MOVES = vt_swap, setup is repaired by threshold swaps
+    # alone, which keep every cell's size and pins and so every routed wire:
+    # on the congested slice of the abutted macro columns, buffering and
+    # resizing touched some 18,000 nets and left the router six times the
+    # violations that it had started from. With the gaps between the macros
+    # the route stage routed clean in 76 s (slice-route-9), and the repair
+    # takes every move (ECO_SETUP_MOVES = all).
     if {$setup_fails} {
-        repair_setup $::env(SETUP_MARGIN) -sequence vt_swap
+        if {$::env(ECO_SETUP_MOVES) eq "all"} {
+            repair_setup $::env(SETUP_MARGIN)
+        } else {
+            repair_setup $::env(SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES)
+        }
     }
     # Hold is repaired only at the ends that miss. Padding every end that
     # met narrowly added 2,079 cells for 90 failing ends and reopened a
@@ -181,6 +188,42 @@ if {$setup_fails || $hold_fails || $electrical_repair} {
     puts $summary "touched_nets 0"
     keep_route $stage_dir $design
     set kept_route 1
+}
+
+# FURTHER ROUNDS
+# A kept round is followed by up to ECO_ROUNDS rounds of repair on the
+# extracted parasitics while setup, hold or the limits still fail. Each round
+# changes cells, reroutes the nets that it touches and extracts again, and a
+# round that leaves timing or the route worse is taken back. In slice-route-10
+# the first round took setup TNS from -16,905 to -2,879 ps but left 20 ends,
+# the worst at -114.4 ps behind a gate that drives 27 fF, and the rounds that
+# followed stopped at -79.0 ps, since setup was too far from its target for
+# new wires to pay (slice-route-11). The rounds are therefore routed for any
+# gain, and may move the clocks of late registers at the end: the grant paths
+# lose about 50 ps to the skew between the crossbar's gated stage registers
+# and its registers on the root clock after routing. The rounds may take SLVT
+# and delay cells in all their repairs.
+if {!$kept_route && $::env(ECO_ROUNDS) > 0
+    && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [electrical_violations] > 0)} {
+    set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set free_cells [concat [get_lib_cells */HB*_ASAP7_75t_L] [get_lib_cells *_ASAP7_75t_SL]]
+    unset_dont_use $free_cells
+    set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
+    repair_extracted_timing $::env(ECO_ROUNDS) $::env(SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) \
+        [list -ext_model_file $rules] [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] any
+    set_dont_use $free_cells
+    drt::check_drc -output_file $stage_dir/drc.rpt
+    set violations [router_violations $stage_dir/drc.rpt]
+    puts $summary "rounds_router_violations $violations"
+    write_db $stage_dir/$design.odb
+    write_def $stage_dir/$design.def
+    if {$violations > 0} {
+        extract_despite_faults $rules
+    } else {
+        extract_parasitics -ext_model_file $rules
+    }
+    write_spef $stage_dir/$design.spef
+    read_spef $stage_dir/$design.spef
 }
 
 # REPORTS
