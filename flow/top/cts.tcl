@@ -27,18 +27,6 @@ proc cell_counts {} {
 }
 set before [cell_counts]
 
-# PORT BUFFERS
-# The buffers at the scan_out ports, which the chains reconnected, are held like the rest.
-foreach bterm [$block getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
-    }
-}
-
 # MACRO CLOCK PINS
 # The tree builder would put the spine macros on a tree of their own, clocked well before the
 # registers around them. Their clock pins are taken off before the tree is built and hung on the

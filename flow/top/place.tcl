@@ -40,15 +40,16 @@ puts "swapped [llength $scan_flops] flops for their scan twins"
 # address bits). The clock ports are left to the tree.
 buffer_ports -inputs -outputs
 
-# Timing repair after the tree took two of these buffers out again in top-route-4, which left
-# s_axi_awvalid and s_axi_wvalid reaching logic straight (top-signoff-2). The buffer next to
-# each port is kept with dont_touch from here on. The scan_out buffers are left free until the
-# chains are stitched, which reconnects them, and the tree stage holds them too.
+# Timing repair after the tree took two of the input buffers out again in top-route-4, which left
+# s_axi_awvalid and s_axi_wvalid reaching logic straight (top-signoff-2). The buffer behind each
+# input port is kept with dont_touch from here on. The output buffers stay free, since the repair
+# must size them for the ports' loads: held at BUFx2 they left 239 mem_wr_data paths up to 21.4
+# ps short at SS (top-route-5).
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
-    if {[string match scan_out* [$bterm getName]]} { continue }
+    if {[$bterm getIoType] ne "INPUT"} { continue }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[string match BUF* [[$inst getMaster] getName]]} {
