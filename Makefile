@@ -164,13 +164,16 @@ $(SLICE_DIR)/floorplan/$(SLICE).odb: $(SLICE_DIR)/floorplan/inputs.sha256
 
 $(SLICE_DIR)/floorplan/$(SLICE).def: $(SLICE_DIR)/floorplan/$(SLICE).odb
 
-$(SLICE_DIR)/pdn/inputs.sha256: $(SLICE_DIR)/floorplan/$(SLICE).odb flow/slice/pdn.tcl $(SLICE_LAYOUT_SCRIPTS) FORCE
+# A trial grid can be given as SLICE_PDN_SCRIPT, with BUILD set to a folder of its own.
+SLICE_PDN_SCRIPT ?= flow/slice/pdn.tcl
+
+$(SLICE_DIR)/pdn/inputs.sha256: $(SLICE_DIR)/floorplan/$(SLICE).odb $(SLICE_PDN_SCRIPT) $(SLICE_LAYOUT_SCRIPTS) FORCE
 	$(call content_stamp,$^)
 
 $(SLICE_DIR)/pdn/$(SLICE).odb: $(SLICE_DIR)/pdn/inputs.sha256
 	$(call layout_env,$(SLICE),$(@D),$(SLICE_LIBS),$(SLICE_LEFS)) \
 	DONT_USE_CELLS="$(SLICE_LAYOUT_DONT_USE)" \
-	INPUT_DB=$(SLICE_DIR)/floorplan/$(SLICE).odb $(call layout,flow/slice/pdn.tcl,$(@D)/pdn.log)
+	INPUT_DB=$(SLICE_DIR)/floorplan/$(SLICE).odb $(call layout,$(SLICE_PDN_SCRIPT),$(@D)/pdn.log)
 
 $(SLICE_DIR)/scan/inputs.sha256: $(SLICE_DIR)/pdn/$(SLICE).odb flow/common/scan_swap.tcl $(SLICE_LAYOUT_SCRIPTS) FORCE
 	$(call content_stamp,$^)

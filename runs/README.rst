@@ -340,3 +340,13 @@ A dash means the stage was not reached in that run.
      - as slice-route-9
      - 0
      - 18,512
+   * - `slice-pdn-1 <slice-pdn-1.rst>`_
+     - scu_slice
+     - e2f7a6e with a trial grid (M5 straps every 2.16 um)
+     - final database, own drop estimate
+     - -11.8
+     - -881
+     - 5.1 (FF)
+     - as slice-route-9
+     - 0
+     - \-
