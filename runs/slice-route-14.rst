@@ -67,6 +67,11 @@ Setup at SS and hold at FF on the flow's extracted parasitics, in ps.
      - -65.2 / -3.3
      - +12.7 / +5.1, no slew, load or router violation
 
+A seventh run in a build folder of its own (slice-route-15, ``BUILD=build/exp4
+SLICE_SETUP_MARGIN=30 SLICE_CTS_SETUP_MARGIN=5``) gave the ECO's rounds a
+setup margin of 30 ps: they stopped at +12.4 ps after four rounds, as the
+last two gained too little, so the margin stays at 5 ps.
+
 slice-route-12 was stopped: the tree builder ignores ``-useful_skew`` on
 this slice, since the latencies set on the macro clock pins hide the tree
 from its timer (CTS-0922), and the run repeated slice-route-11.
