@@ -350,3 +350,13 @@ A dash means the stage was not reached in that run.
      - as slice-route-9
      - 0
      - \-
+   * - `slice-signoff-3 <slice-signoff-3.rst>`_
+     - scu_slice
+     - e2f7a6e
+     - whole sign-off of slice-route-14
+     - +17.8 (SS)
+     - 0
+     - 2.4 (FF)
+     - \-
+     - 0 router markers, 0 judged deck markers
+     - 18,282
