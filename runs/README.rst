@@ -360,3 +360,23 @@ A dash means the stage was not reached in that run.
      - \-
      - 0 router markers, 0 judged deck markers
      - 18,282
+   * - `top-route-5 <top-route-6.rst>`_
+     - scu_top
+     - 91abf9b
+     - final database and GDS, every port buffer held
+     - -21.4 (SS)
+     - -1,106
+     - 4.3 (FF)
+     - 2,341 edges over adjusted capacity, all with free tracks
+     - 0
+     - \-
+   * - `top-route-6 <top-route-6.rst>`_
+     - scu_top
+     - 942e4d7
+     - final database and GDS
+     - 0.0 (SS)
+     - 0
+     - 4.3 (FF)
+     - 2,341 edges over adjusted capacity, all with free tracks
+     - 0
+     - \-
