@@ -380,3 +380,13 @@ A dash means the stage was not reached in that run.
      - 2,341 edges over adjusted capacity, all with free tracks
      - 0
      - \-
+   * - `flat-timing-3 <flat-timing-3.rst>`_
+     - both
+     - 942e4d7
+     - flat timing of slice-route-14 and top-route-6
+     - -0.4 top, -19.9 in slices
+     - \-
+     - 4.3 (FF)
+     - \-
+     - \-
+     - \-
