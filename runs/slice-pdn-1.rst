@@ -38,10 +38,19 @@ way on both. They are not sign-off figures; only their ratio is used.
      - 0.47%
      - 0.65%
      - -11.8 ps (TNS -881 ps)
+   * - M5 straps 0.216 um wide every 4.32 um (a second run, ``BUILD=build/exp5``)
+     - 0.86%
+     - 1.12%
+     - -147.5 ps; the route stage left 584 violations
 
 Scaled by these ratios, sign-off's 0.68% and 0.72% would become about 0.33%
 and 0.51%: VDD would meet its share and VSS would stay at it. The straps take
-twice the M5 tracks, and the ECO's rounds then stopped at -11.8 ps. The
+twice the M5 tracks, and the ECO's rounds then stopped at -11.8 ps. Wider
+straps at the old pitch did worse on every count: the drop hardly depends
+on the straps' own width, and the halved drop of the denser grid follows the
+number of via stacks down to the rails, which doubles with it. The worst
+points of the estimate lie at the die's edges: VDD at (81.6, 221.7) um by
+the north edge and VSS at (13.6, 108.0) um in the west edge channel. The
 route stage itself ended with no violation. A grid that closes both needs
 more than a denser M5 alone, for VSS in particular; the hot spot of VSS in
 slice-signoff-3 lies beside a hold cell at the foot of bank 12's macros.
