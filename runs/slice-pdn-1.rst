@@ -47,7 +47,7 @@ Scaled by these ratios, sign-off's 0.68% and 0.72% would become about 0.33%
 and 0.51%: VDD would meet its share and VSS would stay at it. The straps take
 twice the M5 tracks, and the ECO's rounds then stopped at -11.8 ps. Wider
 straps at the old pitch did worse on every count: the drop hardly depends
-on the straps' own width, and the halved drop of the denser grid follows the
+on the straps' own width, and the halved drop of the denser grid fits the
 number of via stacks down to the rails, which doubles with it. The worst
 points of the estimate lie at the die's edges: VDD at (81.6, 221.7) um by
 the north edge and VSS at (13.6, 108.0) um in the west edge channel. The
