@@ -390,3 +390,13 @@ A dash means the stage was not reached in that run.
      - \-
      - \-
      - \-
+   * - `top-signoff-4 <top-signoff-4.rst>`_
+     - scu_top
+     - b296cbd
+     - whole sign-off of top-route-6, stopped for the landing
+     - min_period -7.9 on slice pins; the top's own paths met
+     - \-
+     - met
+     - \-
+     - 0 judged deck markers
+     - \-
