@@ -55,26 +55,88 @@ puts $lef "  FOREIGN $design 0 0 ;"
 puts $lef "  SIZE [um [$die dx]] BY [um [$die dy]] ;"
 puts $lef "  SYMMETRY X Y ;"
 
+# SUPPLY FEEDS
+# The slice's current enters each M6 supply strap at its V5 cuts, where the M5
+# straps meet it, and nowhere else. A drop analysis at the top draws a block's
+# current from the centre of each pin rectangle, so each M6 supply pin is
+# written as abutting rectangles, one around each V5 cut from the midpoint to
+# the previous cut to the midpoint to the next: the union is the strap, and the
+# current is drawn where the slice's grid draws it. Without this, the top read
+# each strap's whole current at the slice's middle, 5 um of one-track M6 away
+# from the nearest M7 strap (top-signoff-5).
+set feeds [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set via [$sbox getTechVia]
+            if {$via eq "NULL" || [[$via getTopLayer] getName] ne "M6"} {
+                continue
+            }
+            set xy [$sbox getViaXY]
+            dict lappend feeds [$net getName] $xy
+        }
+    }
+}
+
+# $box_pieces: the x ranges of a supply pin box, cut between its V5 feeds.
+proc box_pieces {box points} {
+    set xs {}
+    foreach point $points {
+        lassign $point x y
+        if {$y >= [$box yMin] && $y <= [$box yMax] && $x >= [$box xMin] && $x <= [$box xMax]} {
+            lappend xs $x
+        }
+    }
+    set xs [lsort -integer -unique $xs]
+    set pieces {}
+    set low [$box xMin]
+    for {set i 1} {$i < [llength $xs]} {incr i} {
+        set cut [expr {([lindex $xs [expr {$i - 1}]] + [lindex $xs $i]) / 2}]
+        lappend pieces [list $low $cut]
+        set low $cut
+    }
+    lappend pieces [list $low [$box xMax]]
+    return $pieces
+}
+
 # PINS
 set supply_rows {}
+set supply_pieces 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
     puts $lef "  PIN $name"
     puts $lef "    DIRECTION [$bterm getIoType] ;"
     puts $lef "    USE [$bterm getSigType] ;"
     foreach pin [$bterm getBPins] {
         puts $lef "    PORT"
         foreach box [$pin getBoxes] {
-            puts $lef "      LAYER [[$box getTechLayer] getName] ;"
-            puts $lef "        RECT [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] ;"
-            if {[$bterm getSigType] in {POWER GROUND}} {
+            set layer [[$box getTechLayer] getName]
+            puts $lef "      LAYER $layer ;"
+            if {$supply && $layer eq "M6" && [dict exists $feeds [[$bterm getNet] getName]]} {
+                set pieces [box_pieces $box [dict get $feeds [[$bterm getNet] getName]]]
+            } else {
+                set pieces [list [list [$box xMin] [$box xMax]]]
+            }
+            foreach piece $pieces {
+                puts $lef "        RECT [um [lindex $piece 0]] [um [$box yMin]] [um [lindex $piece 1]] [um [$box yMax]] ;"
+            }
+            if {$supply} {
                 lappend supply_rows [list [$box yMin] [$box yMax]]
+                incr supply_pieces [llength $pieces]
             }
         }
         puts $lef "    END"
     }
     puts $lef "  END $name"
 }
+puts "supply pin rectangles: $supply_pieces"
 
 # OBSTRUCTIONS
 puts $lef "  OBS"
