@@ -86,8 +86,10 @@ $(TOP_DIR)/floorplan/$(TOP).def: $(TOP_DIR)/floorplan/$(TOP).odb
 # POWER GRID
 # The port registers take the first 50 um of the spine, and only every TOP_WEST_BAND_STEP-th pair
 # of M5 straps, from pair TOP_WEST_BAND_FIRST, stands in most of that band (WEST_BAND, um).
+# From pair 2 (11.1 um), the cells west of it were fed from one side only and dropped up to
+# 22.0 mV on VDD in sign-off (top-signoff-5); pair 1 stands 5.7 um from the west edge.
 TOP_WEST_BAND ?= 42
-TOP_WEST_BAND_FIRST ?= 2
+TOP_WEST_BAND_FIRST ?= 1
 TOP_WEST_BAND_STEP ?= 2
 
 $(TOP_DIR)/pdn/inputs.sha256: $(TOP_DIR)/floorplan/$(TOP).odb flow/top/pdn.tcl FORCE

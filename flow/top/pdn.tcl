@@ -19,8 +19,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.16 -spacing 0.096 -pitch 10.8 -offset 1.0
 
-# M7 crosses the slices and meets their M6 supply pins, and the spine's M6 straps.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+# M7 crosses the slices and meets their M6 supply pins, and the spine's M6 straps. It runs to the
+# die's edges: a strap that ended on the slices' outermost supply pin left the pads of the narrower
+# vias there (where a pin's rectangles meet under the strap) jutting past its end, and the router's
+# checker found six M7 shapes that were not rectangles.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0 -extend_to_boundary
 
 # M8 and M9 carry power alone, from the bumps over the whole die. M8 alternates the rails every
 # 2.5 um, because it spreads each bump's current over the 50 um between the columns of its rail.
