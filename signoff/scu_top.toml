@@ -6,10 +6,15 @@ patience = 3
 # the pins, and both are timed together in one SDC.
 related_clocks = [["clk", "axi_clk"]]
 
+# The top's build folder; a trial layout in a folder of its own is judged
+# with -D top=build/NAME/scu_top.
+[vars]
+top = "build/scu_top"
+
 [files]
-synth = "build/scu_top/synth/scu_top.v"
-def = "build/scu_top/final/scu_top.def"
-gds = "build/scu_top/final/scu_top.gds"
+synth = "$top/synth/scu_top.v"
+def = "$top/final/scu_top.def"
+gds = "$top/final/scu_top.gds"
 
 [[mode]]
 name = "func"
@@ -24,7 +29,7 @@ sdc = ["constraints/scu_top.shift.sdc"]
 # it from the power grid's DEF, and the committed copy must equal the built one.
 [[rebuilt]]
 committed = "signoff/scu_top.bumps.toml"
-built = "build/scu_top/pdn/bump_sources.toml"
+built = "$top/pdn/bump_sources.toml"
 
 # MACROS
 [[macro]]
