@@ -1053,18 +1053,27 @@ Power grid
   so that they do not change placement.
 - The top has M1/M2 rails and M5/M6 straps in the spine, M7 straps down to
   the slices' M6 pins and to the spine grid, and wide M8 horizontal and M9
-  vertical straps over the whole die.
+  vertical straps over the whole die. The M7 straps run from die edge to die
+  edge.
+- The slice's layout view gives each M6 supply pin as abutting rectangles,
+  one around each V5 cut on the strap, from the midpoint to the previous cut
+  to the midpoint to the next. Their union is the strap; each rectangle's
+  centre is a point where the slice's M5 grid draws current from it. A drop
+  analysis at the top that draws a block's current from the centre of each
+  pin rectangle then draws it where the slice does, and not from the middle
+  of each 186 um strap, 5 um of one-track M6 away from the nearest M7 strap.
+- In the spine's west band, where the memory-side streams take every
+  horizontal track, only every second pair of M5 straps stands, from the
+  pair 5.7 um from the west edge, so that no rail is fed from one side over
+  more than 5.7 um.
 - Via arrays between M6 and M7 and between M8 and M9 are given a cut pitch,
   because the generator's default arrays break ASAP7's via spacing there.
 
 Bumps
 -----
 
-The requirement places bumps at a 50 um pitch over the outline. A separate
-50 um grid per rail, offset by 25 um, would put bumps 35.4 um apart and
-double the count, and a checkerboard would put both rails in every bump
-column and short any continuous M9 strap. We use one 50 um grid for both
-rails and alternate the rail by column:
+The requirement places each rail's bumps on its own 50 um grid, the VSS grid
+offset from the VDD grid by 25 um in x and in y:
 
 .. list-table::
    :header-rows: 1
@@ -1072,20 +1081,22 @@ rails and alternate the rail by column:
    * - rail
      - columns
      - rows
-     - on a 360 x 660 um die
+     - on the 385.9 x 821.3 um die
    * - VDD
-     - x = 25 + 100n um
+     - x = 25 + 50n um
      - y = 25 + 50m um
-     - 4 columns x 13 rows = 52 bumps
+     - 8 columns x 16 rows = 128 bumps
    * - VSS
-     - x = 75 + 100n um
-     - y = 25 + 50m um
-     - 3 columns x 13 rows = 39 bumps
+     - x = 50 + 50n um
+     - y = 50 + 50m um
+     - 7 columns x 16 rows = 112 bumps
 
-Each bump is a 20 um square. Each rail's M9 vertical straps run unbroken
-under its own bump columns, and the M8 horizontal straps alternate VDD and
-VSS. Sign-off feeds each rail at its M9 straps under its bumps. On a 360 um
-wide die VSS gets one column fewer than VDD, so VSS is the rail to watch.
+Each bump is a 20 um square, so each column of bumps holds one rail. Five M9
+vertical straps of that rail, 1.6 um wide at a 4 um pitch, run unbroken under
+each bump column, and the M8 horizontal straps alternate VDD and VSS every
+2.5 um, spreading each column's current over the 50 um to the next column of
+the same rail. Sign-off feeds each rail at its five M9 straps under each of
+its bumps (the generated bump list of the top's sign-off configuration).
 
 IR drop and macro power
 =======================
