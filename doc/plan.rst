@@ -1062,10 +1062,9 @@ Power grid
   analysis at the top that draws a block's current from the centre of each
   pin rectangle then draws it where the slice does, and not from the middle
   of each 186 um strap, 5 um of one-track M6 away from the nearest M7 strap.
-- In the spine's west band, where the memory-side streams take every
-  horizontal track, only every second pair of M5 straps stands, from the
-  pair 5.7 um from the west edge, so that no rail is fed from one side over
-  more than 5.7 um.
+- The spine's first 42 um, where the memory-side port registers stand, has
+  every pair of M5 straps like the rest of the spine: those registers draw
+  about as much current per area as a slice.
 - Via arrays between M6 and M7 and between M8 and M9 are given a cut pitch,
   because the generator's default arrays break ASAP7's via spacing there.
 
@@ -1096,7 +1095,9 @@ vertical straps of that rail, 1.6 um wide at a 4 um pitch, run unbroken under
 each bump column, and the M8 horizontal straps alternate VDD and VSS every
 2.5 um, spreading each column's current over the 50 um to the next column of
 the same rail. Sign-off feeds each rail at its five M9 straps under each of
-its bumps (the generated bump list of the top's sign-off configuration).
+its bumps, at points every 4 um along each strap from 8 um below the bump's
+centre to 8 um above it, as the 20 um pad feeds them (the generated bump list
+of the top's sign-off configuration).
 
 IR drop and macro power
 =======================

@@ -84,20 +84,11 @@ $(TOP_DIR)/floorplan/$(TOP).odb: $(TOP_DIR)/floorplan/inputs.sha256
 $(TOP_DIR)/floorplan/$(TOP).def: $(TOP_DIR)/floorplan/$(TOP).odb
 
 # POWER GRID
-# The port registers take the first 50 um of the spine, and only every TOP_WEST_BAND_STEP-th pair
-# of M5 straps, from pair TOP_WEST_BAND_FIRST, stands in most of that band (WEST_BAND, um).
-# From pair 2 (11.1 um), the cells west of it were fed from one side only and dropped up to
-# 22.0 mV on VDD in sign-off (top-signoff-5); pair 1 stands 5.7 um from the west edge.
-TOP_WEST_BAND ?= 42
-TOP_WEST_BAND_FIRST ?= 1
-TOP_WEST_BAND_STEP ?= 2
-
 $(TOP_DIR)/pdn/inputs.sha256: $(TOP_DIR)/floorplan/$(TOP).odb flow/top/pdn.tcl FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),west_band=$(TOP_WEST_BAND) first=$(TOP_WEST_BAND_FIRST) step=$(TOP_WEST_BAND_STEP))
+	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/pdn/$(TOP).odb: $(TOP_DIR)/pdn/inputs.sha256
-	$(call top_layout_env,$(@D)) INPUT_DB=$(TOP_DIR)/floorplan/$(TOP).odb WEST_BAND=$(TOP_WEST_BAND) \
-	WEST_BAND_FIRST=$(TOP_WEST_BAND_FIRST) WEST_BAND_STEP=$(TOP_WEST_BAND_STEP) \
+	$(call top_layout_env,$(@D)) INPUT_DB=$(TOP_DIR)/floorplan/$(TOP).odb \
 	$(call layout,flow/top/pdn.tcl,$(@D)/pdn.log)
 
 $(TOP_DIR)/pdn/$(TOP).def: $(TOP_DIR)/pdn/$(TOP).odb

@@ -75,31 +75,10 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# The memory-side port registers stand in the first WEST_BAND um of the spine, where every
-# horizontal track of M2 to M6 is taken by the streams. Each M5 strap there drops a via stack from
-# M2 to M5 on every rail and closes M3 and M4 tracks across the whole spine, so the band keeps only
-# every WEST_BAND_STEP-th pair of straps (5.4 um times the step apart), from the pair at
-# WEST_BAND_FIRST. Without any, its rails sagged to nothing. Each kept pair (VSS from 0.06 um
-# before its centre, VDD to 0.252 um after it) stands in a window of M5 left open from 0.2 um
-# before its centre to 0.4 um after it; with a window that began 0.04 um from the VSS strap,
-# the generator dropped every VSS strap of the band (top-route-7).
-set dbu [$block getDbUnitsPerMicron]
-set spine_low [[[$block findInst u_slice_2] getBBox] yMax]
-set spine_high [[[$block findInst u_slice_0] getBBox] yMin]
-set m5 [[ord::get_db_tech] findLayer M5]
-set band_end [expr {round($::env(WEST_BAND) * $dbu)}]
-set left 0
-for {set pair $::env(WEST_BAND_FIRST)} {(0.3 + 5.4 * $pair) * $dbu < $band_end} {incr pair $::env(WEST_BAND_STEP)} {
-    set centre [expr {0.3 + 5.4 * $pair}]
-    set window_low [expr {round(($centre - 0.2) * $dbu)}]
-    if {$window_low > $left} {
-        lappend keepouts [odb::dbObstruction_create $block $m5 $left $spine_low $window_low $spine_high]
-    }
-    set left [expr {round(($centre + 0.4) * $dbu)}]
-}
-if {$left < $band_end} {
-    lappend keepouts [odb::dbObstruction_create $block $m5 $left $spine_low $band_end $spine_high]
-}
+# The memory-side port registers in the spine's first 42 um draw as much current per area as a
+# slice. Their rails get every pair of M5 straps, as the rest of the spine does. With only every
+# second pair there (top-route-10's grid), sign-off's drop reached 17.4 mV on VSS there against the
+# top's 13.3 mV, and the global route overflowed more (2,130 tracks against 1,290 with every pair).
 pdngen
 foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
