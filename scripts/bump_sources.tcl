@@ -49,10 +49,12 @@ if {![llength $straps]} {
 # FEED POINTS
 # Each rail has its own bumps on a 50 um grid, the VSS grid offset from the VDD grid by 25 um in x
 # and y (VDD at x, y = 25 + 50n, VSS at x, y = 50 + 50n), each a 20 um square inside the die. Every
-# M9 strap of the bump's net under it gets a point at the bump's centre height, so the current
-# enters across the whole bump.
+# M9 strap of the bump's net under it gets a point every 4 um of its length under the bump, from
+# 8 um below the bump's centre to 8 um above it, so that the current enters across the whole bump
+# as it does through the bump's pad, and not at one line across its middle.
 set pitch 50.0
 set bump_size 20.0
+set point_rise {-8.0 -4.0 0.0 4.0 8.0}
 set points [dict create VDD {} VSS {}]
 set half_bump [expr {$bump_size / 2}]
 foreach {net first} {VDD 25.0 VSS 50.0} {
@@ -62,9 +64,12 @@ foreach {net first} {VDD 25.0 VSS 50.0} {
             foreach strap $straps {
                 lassign $strap strap_net low high bottom top
                 if {$strap_net ne $net || $low < $x - $half_bump || $high > $x + $half_bump} continue
-                if {$bottom > $y || $top < $y} continue
-                dict lappend points $net [list [expr {($low + $high) / 2}] $y]
-                incr found
+                foreach rise $point_rise {
+                    set point_y [expr {$y + $rise}]
+                    if {$bottom > $point_y || $top < $point_y} continue
+                    dict lappend points $net [list [expr {($low + $high) / 2}] $point_y]
+                    incr found
+                }
             }
             if {!$found} {
                 puts stderr [format "bump_sources: no %s strap under the bump at (%.1f, %.1f)" $net $x $y]
