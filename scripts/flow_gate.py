@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Fail a level's flow run on router violations or negative slack that signoff/pending does not list."""
+"""Fail a level's flow run on router violations or negative slack that signoff/pending does not list.
+
+With --clock-report, it also fails where a port's registers lie more than 30 ps from the mean
+arrival of their clock (the specification's bound for ASAP7), or where the report names none.
+"""
 
 import argparse
 import re
@@ -26,6 +30,29 @@ def read_report(path, figures):
     return figures
 
 
+# One line of the tree's clock report per clock, corner and port pattern, for example
+# "clk      slow  mem_*    port registers  4811 worst off mean  12.3 ps, 0 over 30 ps".
+PORT_LINE = re.compile(r"(\S+)\s+(\S+)\s+(\S+)\s+port registers\s+(\d+) worst off mean\s+(-?[0-9.]+) ps, (\d+) over 30 ps")
+
+
+def read_clock_report(path):
+    """Return (clock, corner, pattern, registers, worst, over) for each port line of the report."""
+    rows = []
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            line = line.strip()
+            if line.startswith("#") or "port registers" not in line:
+                continue
+            match = PORT_LINE.fullmatch(line)
+            if not match:
+                sys.exit(f"flow_gate: {path}:{number}: unparsed line: {line}")
+            clock, corner, pattern, registers, worst, over = match.groups()
+            rows.append((clock, corner, pattern, int(registers), float(worst), int(over)))
+    if not rows:
+        sys.exit(f"flow_gate: {path}: no port register lines")
+    return rows
+
+
 def read_pending(path):
     keys = set()
     with open(path) as pending:
@@ -43,6 +70,7 @@ def main():
     parser.add_argument("--setup", nargs="+", default=["setup_wns_ps"])
     parser.add_argument("--hold", nargs="+", default=["hold_wns_ps"])
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--clock-report", nargs="*", default=[])
     args = parser.parse_args()
 
     figures = {}
@@ -64,6 +92,18 @@ def main():
                 print(f"OPEN {args.level} {name} {value:g} (listed as {key})")
             else:
                 print(f"FAIL {args.level} {name} {value:g}, not listed in {args.pending}")
+                failed += 1
+    key = f"{args.level}_port_registers"
+    for path in args.clock_report:
+        for clock, corner, pattern, registers, worst, over in read_clock_report(path):
+            name = f"port_registers {clock} {corner} {pattern}"
+            if registers > 0 and over == 0:
+                print(f"PASS {args.level} {name}: {registers} registers, worst {worst:g} ps off the mean")
+            elif key in pending:
+                print(f"OPEN {args.level} {name}: {registers} registers, {over} over 30 ps (listed as {key})")
+            else:
+                print(f"FAIL {args.level} {name}: {registers} registers, {over} over 30 ps, "
+                      f"worst {worst:g} ps, not listed in {args.pending}")
                 failed += 1
     sys.exit(1 if failed else 0)
 
