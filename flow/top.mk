@@ -171,18 +171,21 @@ $(TOP_DIR)/route/$(TOP).def $(TOP_DIR)/route/$(TOP).spef: $(TOP_DIR)/route/$(TOP
 # that the extraction has no more to add to.
 TOP_ECO_ROUNDS ?= 3
 TOP_ECO_HOLD_MARGIN ?= 3
+# Sign-off's extraction read setup 2.3 ps worse than the ECO's own on top-route-11 (-0.8 ps against
+# +1.5 ps, on a memory input into the input split), so the ECO repairs setup to a margin.
+TOP_ECO_SETUP_MARGIN ?= 4
 
 eco-top: $(TOP_DIR)/eco/$(TOP).odb
 
 $(TOP_DIR)/eco/inputs.sha256: $(TOP_DIR)/route/$(TOP).odb $(TOP_DIR)/route/$(TOP).spef flow/top/eco.tcl \
                               $(TOP_BACK_SCRIPTS) $(TOP_FUNC_SDC) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),rounds=$(TOP_ECO_ROUNDS) hold=$(TOP_ECO_HOLD_MARGIN) \
+	$(call content_stamp,$(filter-out FORCE,$^),rounds=$(TOP_ECO_ROUNDS) setup=$(TOP_ECO_SETUP_MARGIN) hold=$(TOP_ECO_HOLD_MARGIN) \
 	  hold_cells=$(TOP_HOLD_CELLS) delay=$(TOP_AXI_DELAY_CELL) layers=$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS))
 
 $(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.sha256
 	$(call top_back_env,$(@D)) INPUT_DB=$(TOP_DIR)/route/$(TOP).odb INPUT_SPEF=$(TOP_DIR)/route/$(TOP).spef \
 	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
-	ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	$(call layout,flow/top/eco.tcl,$(@D)/eco.log)
 
 $(TOP_DIR)/eco/$(TOP).def $(TOP_DIR)/eco/$(TOP).spef: $(TOP_DIR)/eco/$(TOP).odb ;

@@ -93,13 +93,15 @@ if {$change != 0} {
 puts $summary [format "axi_clk_gap_after_ps %.1f" [crossing_gap $crossing]]
 
 # REPAIR
-# The routed database is repaired only where something fails. Each round changes cells, reroutes
-# the nets that they touch and extracts again, and a round that makes things worse is taken back.
-# With nothing changed the stage passes the database on as it is.
+# The routed database is repaired only where something fails or setup at the slow corner lies
+# within its margin. Each round changes cells, reroutes the nets that they touch and extracts again,
+# and a round that makes things worse is taken back. With nothing changed the stage passes the
+# database on as it is.
 set failing [tcl::mathop::+ {*}[dict values [violations]]]
-if {$failing > 0} {
+set setup_margin $::env(ECO_SETUP_MARGIN)
+if {$failing > 0 || [sta::worst_slack -corner slow -max] < $setup_margin} {
     unset_dont_use $::env(HOLD_CELLS)
-    repair_extracted_timing $::env(ECO_ROUNDS) 0 $::env(ECO_HOLD_MARGIN) [list -ext_model_file $rules] \
+    repair_extracted_timing $::env(ECO_ROUNDS) $setup_margin $::env(ECO_HOLD_MARGIN) [list -ext_model_file $rules] \
         [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
     set_dont_use $::env(HOLD_CELLS)
     set changed 1
