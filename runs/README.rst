@@ -501,3 +501,45 @@ A dash means the stage was not reached in that run.
      - \-
      - \-
      - \-
+   * - `top-route-10 <top-route-10.rst>`_
+     - scu_top
+     - 2211d50
+     - final database and GDS
+     - +0.7 (SS)
+     - 0
+     - 4.1 (FF)
+     - 2,130 tracks on 2,108 gcell edges, 48 short of tracks
+     - 0
+     - \-
+   * - `top-route-11 <top-route-11.rst>`_
+     - scu_top
+     - ea660b6
+     - final database and GDS
+     - +1.5 (SS)
+     - 0
+     - 8.2 (FF)
+     - 1,290 tracks on 1,287 gcell edges, 44 short of tracks
+     - 0
+     - \-
+   * - `top-signoff-6 <top-signoff-6.rst>`_
+     - scu_top
+     - 07bc4e6 (configuration), 3336f3e (bumps)
+     - checks of top-route-11 in groups with --only; slack fails by 0.8 ps;
+       ir judged without the slices' power; the audit checks not judged
+     - -0.8 (sign-off)
+     - -1.0
+     - 7.9 (FF, sign-off)
+     - \-
+     - 0 judged deck markers
+     - \-
+   * - `top-route-12 <top-route-12.rst>`_
+     - scu_top
+     - 65b08c5
+     - ECO again from top-route-11's route stage; slack and electrical in
+       sign-off
+     - +7.5 (SS), +7.2 (sign-off)
+     - 0
+     - 8.2 (FF), 7.8 (FF, sign-off)
+     - as top-route-11
+     - 0
+     - \-
