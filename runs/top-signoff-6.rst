@@ -72,14 +72,19 @@ Not judged on top-route-11:
 - clocks, sdc, constrained, exceptions: the timing audit that they read
   wrote its port lines at about 2 s a port in a single thread (1,519 of
   the top's 8,918 signal ports in its first 50 minutes in mode func at SS),
-  which puts one mode at about 5 hours; it was stopped. Its file at that
+  with the drc, layout and power groups running beside it, which puts one
+  mode at about 5 hours on a loaded machine; it was stopped. The slice's
+  own audit, in its whole run under the same load, wrote about one port line
+  in 2.5 s. Its file at that
   point listed ``rst_n`` and ``axi_rst_n`` without an input delay; both have
   their ``set_max_delay -ignore_clock_latency`` bound. ``signoff run
   --early`` on the placed top passed lock, placement, sdc, constrained and
   exceptions in every mode and corner with ideal clocks.
 - ir with the slices' power, levels and gatesim: they need the slice's
-  whole run in ``build/signoff/scu_slice``; the slice's whole run
-  (slice-signoff-6) was started after the power group and had not ended
-  when these records were written.
+  whole run in ``build/signoff/scu_slice``; the slice's whole run on the
+  rebuilt slice-route-16 was started after the power group and had passed
+  every check it had finished (among them slack, power, ir, drc, lvs,
+  routing, bench, coverage, mutants and gatesim) but not ended, its timing audit
+  still running, when these records were written.
 - mutants: not run on this RTL in this build; top-signoff-4 passed them on
   the same RTL.
