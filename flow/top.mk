@@ -188,7 +188,8 @@ $(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.sha256
 	ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	$(call layout,flow/top/eco.tcl,$(@D)/eco.log)
 
-$(TOP_DIR)/eco/$(TOP).def $(TOP_DIR)/eco/$(TOP).spef: $(TOP_DIR)/eco/$(TOP).odb ;
+$(TOP_DIR)/eco/$(TOP).def $(TOP_DIR)/eco/$(TOP).spef $(TOP_DIR)/eco/clocks.rpt \
+$(TOP_DIR)/eco/eco_summary.rpt: $(TOP_DIR)/eco/$(TOP).odb ;
 
 # FINAL
 # The merged GDS takes the cells' layouts, the slices' own GDS and empty cells for the spine macros,
