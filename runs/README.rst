@@ -543,3 +543,14 @@ A dash means the stage was not reached in that run.
      - as top-route-11
      - 0
      - \-
+   * - `slice-signoff-6 <slice-signoff-6.rst>`_
+     - scu_slice
+     - 23a2798 (configuration), ea660b6 (flow)
+     - whole sign-off of the rebuilt slice-route-16: SIGNOFF FAIL, the
+       timing audit timed out under load
+     - +16.9 (sign-off)
+     - 0
+     - 1.8 (FF, sign-off)
+     - \-
+     - 0 (deck)
+     - 18,284

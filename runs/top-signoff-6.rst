@@ -80,11 +80,9 @@ Not judged on top-route-11:
   their ``set_max_delay -ignore_clock_latency`` bound. ``signoff run
   --early`` on the placed top passed lock, placement, sdc, constrained and
   exceptions in every mode and corner with ideal clocks.
-- ir with the slices' power, levels and gatesim: they need the slice's
-  whole run in ``build/signoff/scu_slice``; the slice's whole run on the
-  rebuilt slice-route-16 was started after the power group and had passed
-  every check it had finished (among them slack, power, ir, drc, lvs,
-  routing, bench, coverage, mutants and gatesim) but not ended, its timing audit
-  still running, when these records were written.
+- ir with the slices' power, levels and gatesim: they need a passing
+  whole run of the slice in ``build/signoff/scu_slice``; the slice's whole
+  run on the rebuilt slice-route-16, started after the power group, ended
+  in SIGNOFF FAIL on its timing audit's time-out (slice-signoff-6).
 - mutants: not run on this RTL in this build; top-signoff-4 passed them on
   the same RTL.
