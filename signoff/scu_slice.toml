@@ -1,5 +1,9 @@
 include = "signoff/scu_slice.limits.toml"
 design = "designs/scu_slice.json"
+# The timing audit of the slice's 2,341 ports outlasted its time-out of
+# 60 minutes with other runs beside it (slice-signoff-6); patience doubles
+# every tool's time-out.
+patience = 2
 
 # The slice's build folder; a trial layout in a folder of its own is judged
 # with -D slice=build/NAME/scu_slice.
