@@ -554,3 +554,14 @@ A dash means the stage was not reached in that run.
      - \-
      - 0 (deck)
      - 18,284
+   * - `flat-timing-6 <flat-timing-6.rst>`_
+     - both
+     - 778311e
+     - flat timing of slice-route-16 and top-route-12; the inner misses
+       traced to the timer's multi-input-switching delay
+     - +4.0 top, -18.6 in slices
+     - \-
+     - 8.2 (FF)
+     - \-
+     - \-
+     - \-
