@@ -319,17 +319,21 @@ flow-gate-slice: $(SLICE_DIR)/final/final.rpt
 	python3 scripts/flow_gate.py $(SLICE) $< --setup final_setup_wns_ps --hold final_hold_wns_ps
 
 # The top's gate also holds the registers at the mem_ and s_axi_ ports to within 30 ps of their
-# clock's mean arrival, from the clock report of the ECO stage.
-flow-gate-top: $(TOP_DIR)/final/final_summary.rpt $(TOP_DIR)/eco/eco_summary.rpt $(TOP_DIR)/eco/clocks.rpt
+# clock's mean arrival, from the clock report of the ECO stage, and every clock pin's slew to 60 ps.
+flow-gate-top: $(TOP_DIR)/final/final_summary.rpt $(TOP_DIR)/eco/eco_summary.rpt $(TOP_DIR)/eco/clocks.rpt \
+               $(TOP_DIR)/eco/clock_slew.rpt
 	python3 scripts/flow_gate.py $(TOP) $(filter %summary.rpt,$^) --setup after_setup_wns_slow_ps after_setup_wns_fast_ps \
-	  --hold after_hold_wns_slow_ps after_hold_wns_fast_ps --clock-report $(TOP_DIR)/eco/clocks.rpt
+	  --hold after_hold_wns_slow_ps after_hold_wns_fast_ps --clock-report $(TOP_DIR)/eco/clocks.rpt \
+	  --slew-report $(TOP_DIR)/eco/clock_slew.rpt
 
-flow-gate-bad: scripts/flow_gate.py tests/cases/flow_gate_bad.rpt tests/cases/flow_gate_bad_clocks.rpt
+flow-gate-bad: scripts/flow_gate.py tests/cases/flow_gate_bad.rpt tests/cases/flow_gate_bad_clocks.rpt \
+               tests/cases/flow_gate_bad_slew.rpt
 	@mkdir -p $(BUILD)
 	if python3 scripts/flow_gate.py scu_bad tests/cases/flow_gate_bad.rpt \
-	     --clock-report tests/cases/flow_gate_bad_clocks.rpt > $(BUILD)/flow_gate_bad.log 2>&1; then \
+	     --clock-report tests/cases/flow_gate_bad_clocks.rpt \
+	     --slew-report tests/cases/flow_gate_bad_slew.rpt > $(BUILD)/flow_gate_bad.log 2>&1; then \
 	  cat $(BUILD)/flow_gate_bad.log; echo "flow_gate passed a bad report"; exit 1; fi
-	grep -c "^FAIL scu_bad" $(BUILD)/flow_gate_bad.log | grep -qx 5
+	grep -c "^FAIL scu_bad" $(BUILD)/flow_gate_bad.log | grep -qx 7
 	@echo "flow_gate failed on the bad report, as it must"
 
 # CI

@@ -38,7 +38,7 @@ TOP_DENSITY ?= 0.55
 TOP_EDGE_FILL ?= 0.2
 TOP_SPINE_STAGE := u_spine_retime*
 
-TOP_TARGETS := synth-top floorplan-top pdn-top place-top picture-top bumps-top ir-top \
+TOP_TARGETS := clock-slew-top synth-top floorplan-top pdn-top place-top picture-top bumps-top ir-top \
                check-floorplan-top check-floorplan-bad-top cts-top route-top eco-top final-top
 
 .PHONY: $(TOP_TARGETS)
@@ -190,6 +190,16 @@ $(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.sha256
 
 $(TOP_DIR)/eco/$(TOP).def $(TOP_DIR)/eco/$(TOP).spef $(TOP_DIR)/eco/clocks.rpt \
 $(TOP_DIR)/eco/eco_summary.rpt: $(TOP_DIR)/eco/$(TOP).odb ;
+
+# CLOCK-PIN SLEW
+# The worst slew at every clock pin of registers, SRAMs and slices after the ECO, against the 60 ps
+# that sign-off's clocks check sets at typical; the flow gate judges the report.
+clock-slew-top: $(TOP_DIR)/eco/clock_slew.rpt
+
+$(TOP_DIR)/eco/clock_slew.rpt: $(TOP_DIR)/eco/$(TOP).odb $(TOP_DIR)/eco/$(TOP).spef flow/top/clock_slew.tcl \
+                               $(TOP_BACK_SCRIPTS) $(TOP_FUNC_SDC)
+	$(call top_back_env,$(@D)) INPUT_DB=$(TOP_DIR)/eco/$(TOP).odb INPUT_SPEF=$(TOP_DIR)/eco/$(TOP).spef \
+	REPORT=$@.next $(call layout,flow/top/clock_slew.tcl,$(@D)/clock_slew.log) && mv -f $@.next $@
 
 # FINAL
 # The merged GDS takes the cells' layouts, the slices' own GDS and empty cells for the spine macros,

@@ -3,6 +3,8 @@
 
 With --clock-report, it also fails where a port's registers lie more than 30 ps from the mean
 arrival of their clock (the specification's bound for ASAP7), or where the report names none.
+With --slew-report, it fails where a clock pin's slew exceeds the report's bound (60 ps, sign-off's
+clock-pin bound for ASAP7, read at the flow's corners), or where a clock has no clock pins.
 """
 
 import argparse
@@ -53,6 +55,29 @@ def read_clock_report(path):
     return rows
 
 
+# One line of the clock-pin slew report per clock and corner, for example
+# "clk      slow  clock pins  44800 worst slew  41.2 ps, 0 over 60 ps (u_x/CLK)".
+SLEW_LINE = re.compile(r"(\S+)\s+(\S+)\s+clock pins\s+(\d+) worst slew\s+(-?[0-9.]+) ps, (\d+) over ([0-9.]+) ps \((.*)\)")
+
+
+def read_slew_report(path):
+    """Return (clock, corner, pins, worst, over, limit, worst_pin) for each line of the report."""
+    rows = []
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            match = SLEW_LINE.fullmatch(line)
+            if not match:
+                sys.exit(f"flow_gate: {path}:{number}: unparsed line: {line}")
+            clock, corner, pins, worst, over, limit, worst_pin = match.groups()
+            rows.append((clock, corner, int(pins), float(worst), int(over), float(limit), worst_pin))
+    if not rows:
+        sys.exit(f"flow_gate: {path}: no clock pin lines")
+    return rows
+
+
 def read_pending(path):
     keys = set()
     with open(path) as pending:
@@ -71,6 +96,7 @@ def main():
     parser.add_argument("--hold", nargs="+", default=["hold_wns_ps"])
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--clock-report", nargs="*", default=[])
+    parser.add_argument("--slew-report", nargs="*", default=[])
     args = parser.parse_args()
 
     figures = {}
@@ -104,6 +130,18 @@ def main():
             else:
                 print(f"FAIL {args.level} {name}: {registers} registers, {over} over 30 ps, "
                       f"worst {worst:g} ps, not listed in {args.pending}")
+                failed += 1
+    key = f"{args.level}_clock_slew"
+    for path in args.slew_report:
+        for clock, corner, pins, worst, over, limit, worst_pin in read_slew_report(path):
+            name = f"clock_slew {clock} {corner}"
+            if pins > 0 and over == 0 and worst <= limit:
+                print(f"PASS {args.level} {name}: {pins} clock pins, worst {worst:g} ps at {worst_pin}")
+            elif key in pending:
+                print(f"OPEN {args.level} {name}: {pins} clock pins, {over} over {limit:g} ps (listed as {key})")
+            else:
+                print(f"FAIL {args.level} {name}: {pins} clock pins, {over} over {limit:g} ps, "
+                      f"worst {worst:g} ps at {worst_pin}, not listed in {args.pending}")
                 failed += 1
     sys.exit(1 if failed else 0)
 
