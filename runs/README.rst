@@ -565,3 +565,13 @@ A dash means the stage was not reached in that run.
      - \-
      - \-
      - \-
+   * - `slice-signoff-7 <slice-signoff-7.rst>`_
+     - scu_slice
+     - 778311e (configuration), ea660b6 (flow)
+     - whole sign-off of the rebuilt slice-route-16: SIGNOFF PASS
+     - +16.9 (sign-off)
+     - 0
+     - 1.8 (FF, sign-off)
+     - \-
+     - 0 (deck)
+     - 18,284
