@@ -107,4 +107,10 @@ router's timer reads 48.3 ps, and +37.7 ps on the path. The slice's
 sign-off slack is +16.9 ps at SS (slice-signoff-5); which delays sign-off's
 timer adds was not examined.
 
+The same added delay explains the slower arcs that the slice's timing view
+session finds with scan_en held (slice-pdn-2): in a session on the slice
+alone, the router's timer adds 16.6 ps to the OA222 ``u_drain/_26805_`` on
+C1 rising (42.7 ps from the table, 62.3 ps with the derate) with scan_en
+held at 0, and adds nothing there once the case on scan_en is removed.
+
 Peak memory 7.3 GB and about 2 minutes per session on two threads.
