@@ -575,3 +575,14 @@ A dash means the stage was not reached in that run.
      - \-
      - 0 (deck)
      - 18,284
+   * - `top-signoff-7 <top-signoff-7.rst>`_
+     - scu_top
+     - 778311e (configuration), 65b08c5 (flow)
+     - checks of top-route-12 in groups with --only: all that ran pass, ir
+       with the slices' power; the audit checks not judged, mutants not run
+     - +7.2 (sign-off)
+     - 0
+     - 7.8 (FF, sign-off)
+     - \-
+     - 0 judged deck markers
+     - \-

@@ -1,5 +1,5 @@
 slice-signoff-7: whole sign-off of the rebuilt slice-route-16, SIGNOFF PASS
-==========================================================================
+===========================================================================
 
 ``signoff run signoff/scu_slice.toml -j 4`` at commit 778311e, whose
 configuration adds ``patience = 2`` to that of slice-signoff-6 (every tool's
