@@ -579,7 +579,8 @@ A dash means the stage was not reached in that run.
      - scu_top
      - 778311e (configuration), 65b08c5 (flow)
      - checks of top-route-12 in groups with --only: all that ran pass, ir
-       with the slices' power; the audit checks not judged, mutants not run
+       with the slices' power, mutants 26 and 19; the audit checks not
+       judged
      - +7.2 (sign-off)
      - 0
      - 7.8 (FF, sign-off)

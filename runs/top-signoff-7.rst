@@ -17,10 +17,9 @@ group started:
   gatesim;
 - drc (``--out build/signoff/top_drc13``, ``-j 10``);
 - audit (``--out build/signoff/top_audit13``, ``-j 2``): clocks, sdc,
-  constrained, exceptions; stopped after 59 minutes, see below.
-
-Mutants were not run: the top's mutant runs take two synthesis jobs of
-18.6 GB each, which did not fit beside these groups.
+  constrained, exceptions; stopped after 59 minutes, see below;
+- mutants (``--out build/signoff/top_mutants13``, ``-j 2``), alone after
+  the others, since its two synthesis jobs take 18.6 GB each.
 
 .. image:: top-route-12.png
 
@@ -58,6 +57,12 @@ Judged:
    * - gatesim
      - pass, 24 of 24 items: every run on the synthesized and the final
        netlist from three random starts and from all ones
+   * - mutants
+     - pass: 26 of 30 caught, 19 of 20 of the control mutants (2,065 s);
+       the survivors are the write-guard compare in a slice's crossbar, a
+       slice clock gate's wake held on, a row buffer macro's write enable
+       held on, a slice's enable copy held on and the configuration copies'
+       load inverted, as listed in the README
    * - drc
      - pass, 3 of 3 items: 0 markers in the judged rules on 648 of the die's
        3,237 windows; 668,505 markers in 16 rules that the kit's stock
@@ -73,7 +78,6 @@ Not judged on top-route-12:
   before and after a change to the constraints; at this rate one mode of
   the top takes several hours against the 3 hours that patience 3 gives a
   tool, so the group was stopped after 59 minutes.
-- mutants: not run on this build; top-signoff-4 passed them on the same RTL.
 
 No whole run of the top was started: the slice's whole run had to pass
 first (2.5 hours here), and a whole run of the top would then have outlasted
