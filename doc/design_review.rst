@@ -68,8 +68,9 @@ a second review of the changed plan. The covering runs are testbench runs
        beats are taken only while a pass runs. Each domain sees the other's
        reset, and the register bus answers core-side accesses with SLVERR
        during a core reset.
-     - resets: each reset alone in mid-traffic, and an access in the first
-       cycle after each reset ends
+     - resets: each reset alone in mid-traffic, an access in the first
+       cycle after each reset ends, and table reads and writes and START
+       and FLUSH writes met by each reset in every cycle of their transfer
    * - R6
      - With ``BANKS`` at 8 or 4 a slice writes 8 or 4 survivors per cycle, so
        an all-survive stream runs at a half or a quarter of the rate and 990

@@ -1903,6 +1903,104 @@ module scu_tb;
     $display("resets: %s swept over %0d cycles of a table %s", name, duration + 2, what);
   endtask
 
+  // A CTRL write met by a reset in each cycle of its transfer, from the cycle
+  // that presents it to the one after its response: a START in IDLE, or a
+  // FLUSH in a running pass. No pass carries a beat. After rst_n the core is
+  // IDLE whatever the write answered, since a write taken before the reset
+  // falls is ended by it and one pending or taken during it is refused. After
+  // axi_rst_n alone a write answered OKAY has acted, and one cut without a
+  // response may have or not: a START has then started a pass, and a FLUSH
+  // has ended it. A pass still running is ended by a FLUSH.
+  task automatic sweep_ctrl_reset(input int kind, input bit flushing);
+    int duration;
+    longint started;
+    bit [31:0] status;
+    bit [1:0] response;
+    bit completed;
+    string name;
+    string what;
+    bit [31:0] command;
+    int taken;
+    int refused;
+    int cut;
+    int running;
+    name = kind == 0 ? "rst_n" : (kind == 1 ? "axi_rst_n" : "both resets");
+    taken = 0;
+    refused = 0;
+    cut = 0;
+    running = 0;
+    command = flushing ? CTRL_FLUSH : CTRL_START;
+    what = flushing ? "FLUSH" : "START";
+    write_config(4'hF, 32'h0, 32'hFFFF_FFFF, 5'd0);
+    reg_write(REG_CTRL, CTRL_START);
+    started = cycle;
+    reg_write(REG_CTRL, flushing ? CTRL_FLUSH : CTRL_START, 4'hF, flushing ? RESP_OKAY : RESP_SLVERR);
+    duration = int'(cycle - started);
+    if (!flushing) begin
+      reg_write(REG_CTRL, CTRL_FLUSH);
+    end
+    wait_pass_end();
+    for (int d = 0; d <= duration + 1; d++) begin
+      reg_write(REG_SLICE_EN, 32'hF);
+      if (flushing) begin
+        reg_write(REG_CTRL, CTRL_START);
+      end
+      fork
+        begin
+          axi_step();
+          repeat (d) @(posedge clk);
+          reset_pulse(kind);
+        end
+        axi_write(REG_CTRL, command, 4'hF, response, completed);
+      join
+      if (kind == 0 && !completed) begin
+        bench_error($sformatf("%s at cycle %0d of a %s: no response", name, d, what));
+      end
+      if (completed && response != RESP_OKAY && (kind == 1 || response != RESP_SLVERR)) begin
+        bench_error($sformatf("%s at cycle %0d of a %s: response %b", name, d, what, response));
+      end
+      if (kind != 1) begin
+        wait_core_ready();
+      end else if (flushing) begin
+        // a FLUSH that acted ends the empty pass within a few cycles
+        tick(40);
+      end
+      read_status(status);
+      if (!completed) begin
+        cut++;
+      end else if (response == RESP_OKAY) begin
+        taken++;
+      end else begin
+        refused++;
+      end
+      if (status[0]) begin
+        running++;
+      end
+      for (int n = 0; n < 8 && !status[0]; n++) begin
+        tick();
+        if (mem_rd_ready) begin
+          bench_error($sformatf("%s at cycle %0d of a %s: mem_rd_ready high in IDLE after the reset", name, d,
+                                what));
+        end
+      end
+      if (kind != 1 && status != 32'h0) begin
+        bench_error($sformatf("%s at cycle %0d of a %s: STATUS %h after the reset, expected 0", name, d, what,
+                              status));
+      end else if (kind == 1 && completed && status[0] == flushing) begin
+        bench_error($sformatf("%s at cycle %0d: %s answered OKAY, but STATUS reads %h", name, d, what, status));
+      end else if (kind == 1 && (status & ~32'h1) != 32'h0) begin
+        bench_error($sformatf("%s at cycle %0d of a %s: STATUS %h after the reset", name, d, what, status));
+      end
+      if (status[0]) begin
+        reg_write(REG_CTRL, CTRL_FLUSH);
+        wait_pass_end();
+      end
+      check_config_registers($sformatf("after %s at cycle %0d of a %s", name, d, what));
+    end
+    $display("resets: %s swept over %0d cycles of a %s: %0d answered OKAY, %0d SLVERR, %0d cut, %0d %s", name,
+             duration + 2, what, taken, refused, cut, running, "left a pass");
+  endtask
+
   // rst_n released after an axi_clk rising edge (phase 0) or after the clk
   // edge between two of them (phase 1). The synchronizer holds the core in
   // reset up to the second clk edge after the rise, and the register domain
@@ -1988,7 +2086,7 @@ module scu_tb;
   endtask
 
   task automatic test_resets();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 45000;
     axi_shuffle = 1'b1;
     program_streams('1);
 
@@ -2006,6 +2104,12 @@ module scu_tb;
     sweep_reset(0, 1'b1);
     sweep_reset(1, 1'b0);
     sweep_reset(2, 1'b0);
+    sweep_ctrl_reset(0, 1'b0);
+    sweep_ctrl_reset(1, 1'b0);
+    sweep_ctrl_reset(2, 1'b0);
+    sweep_ctrl_reset(0, 1'b1);
+    sweep_ctrl_reset(1, 1'b1);
+    sweep_ctrl_reset(2, 1'b1);
     reset_release_edge(0);
     reset_release_edge(1);
     reset_core_registers();
