@@ -143,6 +143,8 @@ module scu_tb;
 
   read_beat_t rd_queue[$];
   int rd_valid_percent = 100;
+  int rd_hold = 0;                 // cycles to show no new read beat
+  bit rd_pending = 1'b0;           // a beat shown and not yet taken
   bit rd_allowed = 1'b0;
   longint rd_accepted = 0;
   longint rd_accept_cycle[$];
@@ -236,7 +238,10 @@ module scu_tb;
     end
 
     // read stream, a beat once shown stays until taken
-    if (rd_queue.size() > 0 && (mem_rd_valid || pattern_rng.percent(rd_valid_percent))) begin
+    if (rd_hold > 0 && !rd_pending) begin
+      rd_hold--;
+      mem_rd_valid = 1'b0;
+    end else if (rd_queue.size() > 0 && (mem_rd_valid || pattern_rng.percent(rd_valid_percent))) begin
       mem_rd_valid = 1'b1;
       mem_rd_data = rd_queue[0].data;
       mem_rd_mask = rd_queue[0].mask;
@@ -244,6 +249,7 @@ module scu_tb;
     end else begin
       mem_rd_valid = 1'b0;
     end
+    rd_pending = mem_rd_valid && !(powered && mem_rd_ready);
     if (powered && mem_rd_valid && mem_rd_ready) begin
       read_beat_t beat;
       beat = rd_queue.pop_front();
@@ -2134,7 +2140,7 @@ module scu_tb;
       bucket[s] = int'(rng.below(16));
       stream[s] = 16 * s + bucket[s];
       start_next[s] = 28'h100_0000 * 28'(s + 1);
-      // LIMIT sits above every value the race writes to NEXT
+      // LIMIT sits above every value the race writes to NEXT (at most 0x80_0000 above the start)
       program_stream(stream[s], start_next[s], start_next[s] + 28'hF0_0000);
       next_rank[s] = 0;
     end
@@ -2159,14 +2165,37 @@ module scu_tb;
       longint issued;
       issued = cycle;
       s = int'(rng.below(SLICES));
-      if (rng.percent(8) && writes < 8) begin
-        // NEXT write on a racing stream, a value far from every other
+      if (writes < 16 && rd_accepted >= 48 * longint'(writes + 1)) begin
+        // NEXT write on a racing stream, a value far from every other. Each
+        // racing stream closes a row at every eighth read beat, and rows
+        // follow one another every 8 cycles while beats come in every cycle.
+        // Write k of a stream (k from 0 to 7) holds the read stream so that
+        // a closing beat is taken in a cycle whose count is k + c modulo 8
+        // (c the same for every write) and is issued k cycles after it. If
+        // the paths from the ports to the tables have fixed latencies and
+        // the register side starts a table access only on a grid of 1, 2, 4
+        // or 8 cycles, the writes then land in all 8 phases of the row
+        // events' period, so that the three table cycles of an event hold
+        // at least one of them. The ports cannot show which write did.
         int target;
+        int k;
         bit [27:0] value;
         bit [1:0] response;
         bit completed;
-        target = rng.percent(50) ? 0 : 2;
-        value = start_next[target] + 28'h10_0000 * 28'(writes + 1);
+        longint seen;
+        target = (writes % 2 == 0) ? 0 : 2;
+        k = writes / 2;
+        seen = rd_accepted;
+        while (rd_accepted == seen || rd_accepted % 8 != 7) begin
+          tick();
+        end
+        rd_hold = int'((longint'(k) - cycle % 8 + 8) % 8);
+        seen = rd_accepted;
+        while (rd_accepted == seen) begin
+          tick();
+        end
+        tick(k);
+        value = start_next[target] + 28'h8_0000 * 28'(writes + 1);
         model.race[stream[target]].add_write(value, -1);
         axi_write(REG_NEXT + 12'(4 * stream[target]), {4'd0, value}, 4'hF, response, completed);
         model.race[stream[target]].written_done[model.race[stream[target]].written_done.size() - 1] = cycle;
