@@ -587,3 +587,26 @@ A dash means the stage was not reached in that run.
      - \-
      - 0 judged deck markers
      - \-
+   * - `slice-signoff-8 <slice-signoff-8.rst>`_
+     - scu_slice
+     - 2a73899 (bench), ea660b6 (flow)
+     - the bench's checks again after its two new sweeps: design, bench,
+       coverage, mutants 28 and 19, gatesim pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `top-signoff-8 <top-signoff-8.rst>`_
+     - scu_top
+     - 2a73899 (bench), 0454117 (configuration), 65b08c5 (flow)
+     - the bench's checks again (design, bench, coverage, mutants 26 and
+       19, gatesim pass); the timing audit with patience 5 stopped in its
+       second pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
