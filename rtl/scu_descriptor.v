@@ -26,7 +26,10 @@ module scu_descriptor (
   // STREAM OVERFLOW AND DROPPED ROWS
   input  wire [31:0] overflow_clear,
   output reg  [31:0] overflow,
-  output reg  [63:0] dropped
+  output reg  [63:0] dropped,
+
+  // STATUS
+  output reg  [1:0]  rows_held
 );
 
   // Every word of a slice's queue ring stands for one of its row credits. A
@@ -435,6 +438,32 @@ module scu_descriptor (
   );
 
   assign desc_word = bypass_load ? queue_wdata : queue_rdata;
+
+  // STATUS
+  // A slice's row event is held here from its row_valid until the drain
+  // retime takes its descriptor: in the event queue, in the engine's three
+  // stages, in the descriptor queue or in the head slot. The overflow bit and
+  // the dropped count change at the write-back, while the row is still held.
+  // Registered one edge behind the state, as the slice's stat_busy is.
+  reg [1:0] event_in_engine;
+
+  always @(*) begin
+    for (j = 0; j < 2; j = j + 1) begin
+      event_in_engine[j] = (front_valid && front_slice == j[0])
+                           || ((op_next || next_arriving || op_write) && event_slice == j[0]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rows_held <= 2'd0;
+    end else begin
+      for (j = 0; j < 2; j = j + 1) begin
+        rows_held[j] <= row_valid[j] | (event_fill[j] != 5'd0) | event_in_engine[j]
+                        | (queue_fill[j] != 5'd0) | slot_busy[j];
+      end
+    end
+  end
 
   // ASSERTIONS
   // Each check is sampled at the rising edge and judged at the next falling

@@ -25,7 +25,10 @@ module scu_drain_retime #(
   output wire [1023:0] mem_wr_data,
   output wire [37:0]   mem_wr_addr,
   output wire [15:0]   mem_wr_mask,
-  output wire          mem_wr_last
+  output wire          mem_wr_last,
+
+  // STATUS
+  output reg           rows_held
 );
 
   // A credit goes back when a beat leaves storage, into an output entry or
@@ -53,6 +56,7 @@ module scu_drain_retime #(
   // Beat layout: data 1023:0, mask 1039:1024, last 1040, bucket 1044:1041.
   wire                 in_valid;
   wire [BEAT_BITS-1:0] in_beat;
+  wire                 mid_held;       // a beat in the mid-spine stage
 
   generate
     if (MID_SPINE != 0) begin : g_mid_spine
@@ -81,9 +85,11 @@ module scu_drain_retime #(
 
       assign in_valid = mid_valid;
       assign in_beat = mid_beat;
+      assign mid_held = mid_valid;
     end else begin : g_direct
       assign in_valid = out_valid;
       assign in_beat = {out_bucket, out_last, out_mask, out_data};
+      assign mid_held = 1'b0;
     end
   endgenerate
 
@@ -299,6 +305,20 @@ module scu_drain_retime #(
   assign mem_wr_mask = port_beat[1039:1024];
   assign mem_wr_last = port_beat[1040];
   assign mem_wr_addr = {port_beat[ENTRY_BITS-1:1041], 7'd0};
+
+  // STATUS
+  // A beat of the slice's rows or a descriptor is held here. The flag is
+  // registered, one edge behind the state, as the slice's stat_busy is behind
+  // the slice's own, so that their OR has no gap when a beat crosses from the
+  // slice's out_ register into this unit.
+  wire hold_now = ~empty | entry_valid[0] | entry_valid[1] | head_valid | row_active;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rows_held <= 1'b0;
+    end else begin
+      rows_held <= hold_now | mid_held;
+    end
+  end
 
   // ASSERTIONS
   // Each check is sampled at the rising edge and judged at the next falling

@@ -93,16 +93,21 @@ module scu_top (
 
   // SLICE STATUS
   // Registered next to the slices before the long run to the pass control
-  // and the register block.
+  // and the register block. A slice counts as busy while it holds rows, or
+  // while the top still holds a beat of its rows (drain retime) or a row
+  // event that has not yet been served (descriptors). Each flag is one edge
+  // behind the state that it shows, so their OR has no gap at a handoff.
   reg  [3:0]    slice_busy;
   reg  [3:0]    slice_flushed;
+  wire [3:0]    retime_held;
+  wire [3:0]    descriptor_held;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
       slice_busy <= 4'd0;
       slice_flushed <= 4'd0;
     end else begin
-      slice_busy <= stat_busy;
+      slice_busy <= stat_busy | retime_held | descriptor_held;
       slice_flushed <= stat_flushed;
     end
   end
@@ -359,7 +364,8 @@ module scu_top (
     .table_rdata   (table_rdata_0),
     .overflow_clear(overflow_clear[31:0]),
     .overflow      (overflow[31:0]),
-    .dropped       (dropped[63:0])
+    .dropped       (dropped[63:0]),
+    .rows_held     (descriptor_held[1:0])
   );
 
   scu_descriptor u_descriptor_1 (
@@ -381,7 +387,8 @@ module scu_top (
     .table_rdata   (table_rdata_1),
     .overflow_clear(overflow_clear[63:32]),
     .overflow      (overflow[63:32]),
-    .dropped       (dropped[127:64])
+    .dropped       (dropped[127:64]),
+    .rows_held     (descriptor_held[3:2])
   );
 
   // DRAIN RETIMING
@@ -405,7 +412,8 @@ module scu_top (
     .mem_wr_data (mem_wr_data[1023:0]),
     .mem_wr_addr (mem_wr_addr[37:0]),
     .mem_wr_mask (mem_wr_mask[15:0]),
-    .mem_wr_last (mem_wr_last[0])
+    .mem_wr_last (mem_wr_last[0]),
+    .rows_held   (retime_held[0])
   );
 
   scu_drain_retime #(
@@ -428,7 +436,8 @@ module scu_top (
     .mem_wr_data (mem_wr_data[2047:1024]),
     .mem_wr_addr (mem_wr_addr[75:38]),
     .mem_wr_mask (mem_wr_mask[31:16]),
-    .mem_wr_last (mem_wr_last[1])
+    .mem_wr_last (mem_wr_last[1]),
+    .rows_held   (retime_held[1])
   );
 
   scu_drain_retime #(
@@ -451,7 +460,8 @@ module scu_top (
     .mem_wr_data (mem_wr_data[3071:2048]),
     .mem_wr_addr (mem_wr_addr[113:76]),
     .mem_wr_mask (mem_wr_mask[47:32]),
-    .mem_wr_last (mem_wr_last[2])
+    .mem_wr_last (mem_wr_last[2]),
+    .rows_held   (retime_held[2])
   );
 
   scu_drain_retime #(
@@ -474,7 +484,8 @@ module scu_top (
     .mem_wr_data (mem_wr_data[4095:3072]),
     .mem_wr_addr (mem_wr_addr[151:114]),
     .mem_wr_mask (mem_wr_mask[63:48]),
-    .mem_wr_last (mem_wr_last[3])
+    .mem_wr_last (mem_wr_last[3]),
+    .rows_held   (retime_held[3])
   );
 
   // REGISTERS
