@@ -70,7 +70,8 @@
       "+test=resets +seed=3",
       "+test=table_race +seed=4",
       "+test=partial",
-      "+test=idle"
+      "+test=idle",
+      "+test=held_rows +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2381,6 +2381,114 @@ module scu_tb;
     check_config_registers("after overlapped accesses");
   endtask
 
+  // HELD ROWS
+  // Rows that a slice has drained into the top still count in SLICE_BUSY.
+  // Slice s gets `count` elements of one bucket spread over three read beats,
+  // the last of which ends the pass, while its write stream is stopped. Once
+  // the row has closed and its first beat waits on mem_wr, STATUS must show
+  // IDLE with SLICE_BUSY[s] alone. The stream is then released and STATUS
+  // polled: the first read of 0 must find every row written and the
+  // counters final. The released stream is ready in one cycle of twenty, so
+  // that the row's beats leave while STATUS is polled.
+  task automatic held_rows_idle(input int s, input int bucket, input int count);
+    read_beat_t beats[$];
+    int lanes[64];
+    int spots[$];
+    bit [31:0] status;
+    program_stream(16 * s + bucket, stream_base(16 * s + bucket), stream_base(16 * s + bucket) + 28'h1_0000);
+    write_config(4'(1 << s), 32'h0, 32'hFFFF_FFFF, 5'd0);
+    wr_mode[s] = WR_STOP;
+    for (int n = 0; n < 48; n++) begin
+      spots.push_back(n);
+    end
+    spots.shuffle();
+    spots = spots[0:count - 1];
+    for (int n = 0; n < 3; n++) begin
+      for (int l = 0; l < 64; l++) begin
+        lanes[l] = -1;
+      end
+      foreach (spots[k]) begin
+        if (spots[k] / 16 == n) begin
+          lanes[16 * s + spots[k] % 16] = bucket;
+        end
+      end
+      beats.push_back(make_beat(lanes, n == 2, 5'd0));
+    end
+    rd_hold = 0;
+    pass_start();
+    feed(beats);
+    wait_fed();
+    tick(300);
+    if (mem_wr_valid[s] !== 1'b1) begin
+      bench_error($sformatf("cycle %0d: slice %0d shows no row beat after 300 cycles of a stopped stream", cycle, s));
+    end
+    reg_expect(REG_STATUS, 32'h10 << s,
+               $sformatf("STATUS while slice %0d's row of %0d elements of bucket %0d waits on its stream", s, count,
+                         bucket));
+    set_write_random(s, 5, 1);
+    held_rows_release(s, $sformatf("a row of %0d elements of bucket %0d", count, bucket));
+  endtask
+
+  // The same in a running pass: one full row of one bucket closes and fits
+  // wholly in the top's drain retime (six stored beats and two output
+  // entries), and the slice holds nothing else.
+  task automatic held_rows_running(input int s, input int bucket);
+    read_beat_t beats[$];
+    int lanes[64];
+    bit [31:0] status;
+    program_stream(16 * s + bucket, stream_base(16 * s + bucket), stream_base(16 * s + bucket) + 28'h1_0000);
+    write_config(4'(1 << s), 32'h0, 32'hFFFF_FFFF, 5'd0);
+    wr_mode[s] = WR_STOP;
+    for (int n = 0; n < 8; n++) begin
+      for (int l = 0; l < 64; l++) begin
+        lanes[l] = l / 16 == s ? bucket : -1;
+      end
+      beats.push_back(make_beat(lanes, 1'b0, 5'd0));
+    end
+    pass_start();
+    feed(beats);
+    wait_fed();
+    tick(300);
+    if (mem_wr_valid[s] !== 1'b1) begin
+      bench_error($sformatf("cycle %0d: slice %0d shows no row beat after 300 cycles of a stopped stream", cycle, s));
+    end
+    reg_expect(REG_STATUS, 32'h1 | (32'h10 << s),
+               $sformatf("STATUS while slice %0d's full row of bucket %0d waits on its stream in a running pass", s,
+                         bucket));
+    set_write_random(s, 5, 1);
+    pass_flush();
+    held_rows_release(s, $sformatf("a full row of bucket %0d", bucket));
+  endtask
+
+  task automatic held_rows_release(input int s, input string what);
+    bit [31:0] status;
+    int polls;
+    status = '1;
+    for (polls = 0; polls < 400 && status != 32'h0; polls++) begin
+      read_status(status);
+    end
+    if (status != 32'h0) begin
+      bench_error($sformatf("cycle %0d: STATUS %h never read 0 after slice %0d's stream was released", cycle, status,
+                            s));
+    end else if (!board.all_done()) begin
+      bench_error($sformatf("cycle %0d: STATUS read 0 while slice %0d still owed %0d rows (%s)", cycle, s,
+                            model.expected[s].size(), what));
+    end
+    check_counters();
+    wr_mode[s] = WR_READY;
+    wait_drained();
+  endtask
+
+  task automatic test_held_rows();
+    watchdog_cycles = 30000;
+    for (int s = 0; s < SLICES; s++) begin
+      held_rows_idle(s, int'(rng.below(16)), 1);
+      held_rows_idle(s, int'(rng.below(16)), int'(rng.between(2, 16)));
+      held_rows_idle(s, int'(rng.below(16)), int'(rng.between(17, 40)));
+      held_rows_running(s, int'(rng.below(16)));
+    end
+  endtask
+
   task automatic test_idle();
     realtime start_time;
     watchdog_cycles = 14000;
@@ -2452,6 +2560,7 @@ module scu_tb;
       "table_race": test_table_race();
       "partial": test_partial();
       "idle": test_idle();
+      "held_rows": test_held_rows();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
 
