@@ -340,7 +340,7 @@ flow-gate-bad: scripts/flow_gate.py tests/cases/flow_gate_bad.rpt tests/cases/fl
 # Two lanes run side by side: the function checks on four threads, and the
 # flow of both levels with the checks that read it. Every step runs, each into
 # its own log, and CI fails if any step fails.
-CI_FUNCTION_STEPS := function-slice xcheck-top xcheck-bad-top flow-gate-bad
+CI_FUNCTION_STEPS := function-slice xcheck-top xcheck-bad-top flow-gate-bad flat-gate-bad
 CI_FLOW_STEPS := final-slice function-top views-slice-corners check-floorplan-slice check-floorplan-bad-slice picture-slice \
                  flow-gate-slice scan-sim-slice scan-sim-bad-slice prove-slice prove-bad-slice early-slice \
                  final-top check-floorplan-top check-floorplan-bad-top picture-top flow-gate-top scan-sim-top \

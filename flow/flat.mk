@@ -66,7 +66,7 @@ FLAT_SIGNOFF_REPORT ?= $(FLAT_SIGNOFF_TOP)/report.json
 # Wall time and peak memory of every session.
 FLAT_TIME ?= /usr/bin/time -v -o
 
-FLAT_TARGETS := flat-timing flat-compare flat-timing-bad flat-netlists
+FLAT_TARGETS := flat-timing flat-compare flat-timing-bad flat-gate-bad flat-netlists
 .PHONY: $(FLAT_TARGETS)
 $(FLAT_TARGETS): THREADS := $(FLAT_THREADS)
 $(FLAT_DIR)/%: THREADS := $(FLAT_THREADS)
@@ -101,8 +101,10 @@ FLAT_SESSIONS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$
 FLAT_SUMMARIES := $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(session)/summary.rpt)
 FLAT_VIEW_SUMMARIES := $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(FLAT_VIEW_TAG)_$(session)/summary.rpt)
 
+# Negative slack fails unless a flat_ row of signoff/pending lists its check and part at that figure or worse.
 flat-timing: $(FLAT_SUMMARIES)
 	$(PYTHON_EXE) scripts/flat_compare.py --flat $(FLAT_OUT) --sessions $(FLAT_SESSIONS)
+	$(PYTHON_EXE) scripts/flat_gate.py --flat $(FLAT_OUT) --sessions $(FLAT_SESSIONS)
 
 flat-compare: $(FLAT_SUMMARIES) $(FLAT_VIEW_SUMMARIES)
 	$(PYTHON_EXE) scripts/flat_compare.py --flat $(FLAT_OUT) --sessions $(FLAT_SESSIONS) --views $(FLAT_VIEW_TAG) \
@@ -150,3 +152,17 @@ flat-timing-bad: $(FLAT_OUT)/slow_func/inputs.sha256
 	grep -h "no instance u_slice_3" $(FLAT_BAD)/missing/flat.log
 	grep -h -E "drivers in u_slice_[0-3] have no parasitics" $(FLAT_BAD)/short_spef/flat.log
 	@echo "flat timing stopped on every bad input, as it must"
+
+# The gate must fail on summaries with a miss that no row lists, a listed miss beyond its row's figure,
+# a summary cut short and a missing session, and must leave a miss within its row open. It reads no
+# build output, so it can run before any layout exists.
+FLAT_GATE_BAD := tests/cases/flat_gate_bad
+
+flat-gate-bad: scripts/flat_gate.py $(wildcard $(FLAT_GATE_BAD)/*/summary.rpt) $(FLAT_GATE_BAD)/pending \
+               $(FLAT_GATE_BAD)/expected
+	@mkdir -p $(FLAT_DIR)
+	if $(PYTHON_EXE) scripts/flat_gate.py --flat $(FLAT_GATE_BAD) --sessions $(FLAT_SESSIONS) \
+	     --pending $(FLAT_GATE_BAD)/pending > $(FLAT_DIR)/gate_bad.log 2>&1; then \
+	  cat $(FLAT_DIR)/gate_bad.log; echo "flat_gate passed the bad summaries"; exit 1; fi
+	diff $(FLAT_GATE_BAD)/expected $(FLAT_DIR)/gate_bad.log
+	@echo "flat_gate failed on the bad summaries, as it must"

@@ -93,16 +93,24 @@ set source [open $::env(SDC_FILE)]
 set sdc_copy $out_dir/$mode.sdc
 set copy [open $sdc_copy w]
 set dropped 0
+set through 0
 foreach line [split [read $source] \n] {
     if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
         incr dropped
         continue
+    }
+
+    # An exception that ends on a slice's input pins ends on a module pin here, which is no endpoint
+    # and would leave the exception unused, so it passes through those pins instead.
+    if {$flat && [regsub {^(set_false_path .*)-to (\[get_pins [^]]*u_slice_\*/\S+\])$} $line {\1-through \2} line]} {
+        incr through
     }
     puts $copy $line
 }
 close $source
 close $copy
 if {$dropped != 1} { error "$::env(SDC_FILE) sources the sign-off procs $dropped times, expected once" }
+if {$flat} { puts "flat_timing: $through exceptions to slice pins pass through them" }
 
 set ::clock_tree_built 1
 read_sdc $sdc_copy
