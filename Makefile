@@ -344,7 +344,7 @@ CI_FUNCTION_STEPS := function-slice xcheck-top xcheck-bad-top flow-gate-bad flat
 CI_FLOW_STEPS := final-slice function-top views-slice-corners check-floorplan-slice check-floorplan-bad-slice picture-slice \
                  flow-gate-slice scan-sim-slice scan-sim-bad-slice prove-slice prove-bad-slice early-slice \
                  final-top check-floorplan-top check-floorplan-bad-top picture-top flow-gate-top scan-sim-top \
-                 prove-top early-top targets targets-bad flat-timing flat-timing-bad
+                 prove-top prove-bad-top early-top targets targets-bad flat-timing flat-timing-bad
 CI_LOGS := $(BUILD)/ci
 
 define ci_lane

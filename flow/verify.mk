@@ -14,7 +14,7 @@ proof_env = PROOF_TOP=$(1) PROOF_RTL="$(2)" PROOF_NETLIST=$(strip $(3)) PROOF_SY
 SLICE_PROOF_LIBS = $(LIB_SLOW) $(LIB_DRIVER) $(SLICE_LIBS)
 TOP_PROOF_LIBS = $(LIB_SLOW) $(LIB_DRIVER) $(TOP_MACRO_LIBS)
 
-VERIFY_TARGETS := prove-slice prove-top prove-bad-slice xcheck-top xcheck-bad-top xcheck-netlist-top
+VERIFY_TARGETS := prove-slice prove-top prove-bad-slice prove-bad-top xcheck-top xcheck-bad-top xcheck-netlist-top
 .PHONY: $(VERIFY_TARGETS)
 $(VERIFY_TARGETS): THREADS := 4
 
@@ -36,6 +36,15 @@ prove-bad-slice: tests/cases/swap_gate.py
 	python3 tests/cases/swap_gate.py $(SLICE_PROOF_NETLIST) $(SLICE_DAMAGED)/$(SLICE).v
 	$(call proof_env,$(SLICE),$(SLICE_RTL),$(SLICE_DAMAGED)/$(SLICE).v,$(SLICE_DIR)/synth,$(SLICE_PROOF_LIBS),clk,\
 	  $(SLICE_DAMAGED)) PROOF_EXPECT=different $(call prove,$(SLICE_DIR)/proof/damaged.log)
+
+# The same at the top, where the gate lies in the spine's logic.
+TOP_DAMAGED := $(TOP_DIR)/proof/damaged
+prove-bad-top: tests/cases/swap_gate.py
+	test -s $(TOP_PROOF_NETLIST) || { echo "prove-bad-top: no netlist $(TOP_PROOF_NETLIST)"; exit 1; }
+	mkdir -p $(TOP_DAMAGED)
+	python3 tests/cases/swap_gate.py $(TOP_PROOF_NETLIST) $(TOP_DAMAGED)/$(TOP).v
+	$(call proof_env,$(TOP),$(TOP_RTL),$(TOP_DAMAGED)/$(TOP).v,$(TOP_DIR)/synth,$(TOP_PROOF_LIBS),clk axi_clk,\
+	  $(TOP_DAMAGED)) PROOF_EXPECT=different $(call prove,$(TOP_DIR)/proof/damaged.log)
 
 # RESET X CHECK
 # The top's RTL with the slices and the macro models, in four states from an all-X start. Each run
