@@ -362,7 +362,8 @@ Register map
      - ROWS[s]
      - R
      - 0
-     - rows closed by slice s, full and partial, dropped ones included
+     - rows closed by slice s, full and partial, dropped ones included,
+       each counted at its row event
    * - 0x04C + 16s
      - DROPPED[s]
      - R
@@ -382,7 +383,10 @@ Register map
 - STATUS reflects the core. It reads 0x100 while the register domain sees
   the core in reset, and 0 when the core is idle with no slice busy.
   SLICE_BUSY bit s is 1 while slice s holds a beat, a filling row with
-  elements, a full row or a drain.
+  elements, a full row or a drain, or the top still holds a beat or an
+  unserved row event of its rows. Once STATUS reads 0, every row of the
+  earlier passes has taken its address and left on its write stream, or has
+  been dropped. The counters and OVERFLOW bits then hold their final values.
 - The four counters of each slice are 32 bits wide, wrap, and are reset by
   ``rst_n`` only. START does not clear them. A read returns the value that
   the counter held in some cycle during the access.
@@ -424,15 +428,16 @@ The core is in one of three pass states, shown in STATUS bits 0 and 1:
 - A read beat with ``mem_rd_last`` = 1 ends the pass and moves to FLUSHING.
 - FLUSH in RUNNING stops the read stream from the next cycle on. The block
   then sends one flush beat to every enabled slice, as soon as every enabled
-  slice has room, and moves to FLUSHING. Read beats taken before the FLUSH
-  belong to the pass and are placed before the flush.
+  slice has room. The state stays RUNNING until the flush beat is sent, then
+  moves to FLUSHING. Read beats taken before the FLUSH belong to the pass and
+  are placed before the flush.
 - FLUSHING moves to IDLE once every enabled slice has processed its last
   beat, the last read beat or the flush beat.
 
 Closed rows may still be on their way out in IDLE, and SLICE_BUSY shows the
-slices that still hold them. A START in IDLE is taken even while SLICE_BUSY
-is not 0. The new pass's rows then leave after the earlier pass's rows on each
-slice's stream.
+slices whose rows have not all left. A START in IDLE is taken even while
+SLICE_BUSY is not 0. The new pass's rows then leave after the earlier pass's
+rows on each slice's stream.
 
 A CTRL write is judged against the pass state in the core cycle that takes
 it, and its response comes after that. These CTRL writes end with SLVERR and
@@ -601,7 +606,7 @@ are timed on ``clk``, and the scan ports also in shift mode.
      - out
      - 32
      - ``clk``
-     - rows closed, wrapping
+     - rows reported by row events, wrapping
    * - ``scan_en``
      - in
      - 1
@@ -792,12 +797,15 @@ While ``rst_n`` is low, with the register domain running:
 
 - ``mem_rd_ready`` and all four ``mem_wr_valid`` bits are 0.
 - STATUS reads 0x100 once the register domain sees the core in reset.
-- Every CTRL write and every table read or write ends with SLVERR and has no
-  effect. A table read returns 0.
+- Every CTRL write and every table read or write taken after the fall ends
+  with SLVERR and has no effect. A table read returns 0.
 - SLICE_EN, KEY_LO, KEY_HI and DIGIT_OFFSET are read and written as usual.
 - The counters and OVERFLOW read 0, and writes to OVERFLOW do nothing.
-- A CTRL write or table access still pending when ``rst_n`` falls ends with
-  SLVERR. A table write that ends so may or may not have landed.
+- A CTRL write or table access that the core has not finished when
+  ``rst_n`` falls ends with SLVERR, and a table write that ends so may or may
+  not have landed. One that the core finished before the fall can still end
+  with OKAY, only at the first ``axi_clk`` edge after the fall, and has then
+  acted.
 
 After ``rst_n`` rises the core is IDLE, all counters and OVERFLOW bits are 0,
 every slice is empty and every buffer free. Rows that were not written out

@@ -228,8 +228,8 @@ Row buffers and bank map
 ------------------------
 
 Each bucket b has two buffers, u = 0 and u = 1, each holding one row. The 32
-buffers of a slice live in 32 ``fakeregfile_128x64`` macros, two per bank:
-bank k (0 to 15) holds macro u = 0 and macro u = 1.
+buffers of a slice live in 32 ``fakeregfile_128x64`` macros. At ``BANKS`` =
+16 each bank k (0 to 15) holds two of them, macro u = 0 and macro u = 1.
 
 Element position p (0 to 127) of row (b, u) sits in bank (p[3:0] + b) mod
 16, macro u of that bank, word {b, p[6:4]}. The 7-bit word address carries
@@ -240,6 +240,11 @@ bucket free of conflicts while the pointers move together. Without it all 16
 survivors would land on one bank and the beat would cost 16 cycles. The
 survivors of one bucket in one beat take consecutive positions, so they never
 share a bank.
+
+With ``BANKS`` below 16, v = (p[3:0] + b) mod 16 selects bank v mod
+``BANKS``, macro u x 16 / ``BANKS`` + v / ``BANKS`` of that bank, word {b,
+p[6:4]}. The cost rule counts survivors per such bank, and the drain reads
+one beat in 16 / ``BANKS`` cycles.
 
 Buffer states and stage 4
 -------------------------
@@ -289,14 +294,14 @@ meaning that the beat that closed it has passed stages 7 and 8 and its macro
 write. Closes carry a sequence number, and the drain counts the closing beats
 that have finished.
 
-Row (b, u, count) leaves as beats k = 0 to ceil(count / 16) - 1, one per
-cycle while the slice holds an out credit. Each beat reads word {b, k} of
-macro u in every bank in one cycle, rotates the 16 words back by b (element j
-of the beat comes from bank (j + b) mod 16) and registers the result on
-``out_*``. Each bank's buffer is selected next to its macros by its own copy
-of the select register, and the rotation is set by a one-hot register per
-output lane, so that no select net spans the slice. Bit j of ``out_mask`` is set when 16k + j < count, and
-``out_last`` marks the last beat. A full row leaves in 8 beats back to back.
+Row (b, u, count) leaves as beats k = 0 to ceil(count / 16) - 1, each on an
+out credit. Each beat reads word {b, k} of macro u in every bank, rotates the
+16 words back by b (element j of the beat comes from bank (j + b) mod 16) and
+registers the result on ``out_*``. Each bank's buffer is selected next to its
+macros by its own copy of the select register, and the rotation is set by a
+one-hot register per output lane, so that no select net spans the slice. Bit j
+of ``out_mask`` is set when 16k + j < count, and ``out_last`` marks the last
+beat. A full row leaves in 8 beats back to back at ``BANKS`` = 16.
 
 Write guard. A buffer is free while its old row is still being read, so the
 next row of its bucket can start in it. A write into buffer (b, u), word
@@ -664,6 +669,10 @@ Performance
   slice.
 - Without bank conflicts a beat reaches its SRAM write at most 10 cycles
   after the slice port (cycle 9 of section Slice pipeline).
+- With the block otherwise idle, no bank conflict and the write stream
+  ready, the first beat of a row is valid on its write stream at most 14
+  ``clk`` edges after the edge that takes the read beat that closes it, for
+  slices 0 and 2, and at most 16 for slices 1 and 3.
 - Writes into a draining buffer never slow a single busy bucket while its
   write stream is ready (section Drain).
 
@@ -728,7 +737,8 @@ handshake between the domains. Counting ``clk`` edges from the assertion:
        domain's copy of the core reset, taken at the next ``axi_clk`` edge
        (at most edge 2) and seen by the bus logic one ``axi_clk`` edge later
    * - 6
-     - a core-side access pending at the assertion is answered with SLVERR,
+     - a core-side access that the core had not finished at the assertion
+       is answered with SLVERR,
        and both ends of the request and response handshake are back at
        their reset values
 
@@ -814,8 +824,7 @@ Threshold voltages
 ==================
 
 LVT is the base. SLVT goes only on paths that need it, at most 32% of cells
-at each level. After routing, cells with slack go back to RVT to save
-leakage, which also counts in the idle and partial power ratios.
+at each level.
 
 
 Clocks and constraints
