@@ -1080,8 +1080,8 @@ Power grid
 Bumps
 -----
 
-The requirement places each rail's bumps on its own 50 um grid, the VSS grid
-offset from the VDD grid by 25 um in x and in y:
+The bumps stand on one 50 um grid over the die, and the rail alternates by
+column:
 
 .. list-table::
    :header-rows: 1
@@ -1091,22 +1091,22 @@ offset from the VDD grid by 25 um in x and in y:
      - rows
      - on the 385.9 x 821.3 um die
    * - VDD
-     - x = 25 + 50n um
+     - x = 17.95 + 100n um
      - y = 25 + 50m um
-     - 8 columns x 16 rows = 128 bumps
+     - 4 columns x 16 rows = 64 bumps
    * - VSS
-     - x = 50 + 50n um
-     - y = 50 + 50m um
-     - 7 columns x 16 rows = 112 bumps
+     - x = 67.95 + 100n um
+     - y = 25 + 50m um
+     - 4 columns x 16 rows = 64 bumps
 
-Each bump is a 20 um square, so each column of bumps holds one rail. Five M9
-vertical straps of that rail, 1.6 um wide at a 4 um pitch, run unbroken under
-each bump column, and the M8 horizontal straps alternate VDD and VSS every
-2.5 um, spreading each column's current over the 50 um to the next column of
-the same rail. Sign-off feeds each rail at its five M9 straps under each of
-its bumps, at points every 4 um along each strap from 8 um below the bump's
-centre to 8 um above it, as the 20 um pad feeds them (the generated bump list
-of the top's sign-off configuration).
+The columns are centred on the die in x. Each bump is a 20 um square, so each
+column holds one rail. Five M9 vertical straps of that rail, 1.6 um wide at a
+4 um pitch, run unbroken under each column, and the M8 horizontal straps
+alternate VDD and VSS every 2.5 um, spreading each column's current over the
+100 um to the next column of the same rail. Sign-off feeds each rail at its
+five M9 straps under each of its bumps, at points every 4 um along each strap
+from 8 um below the bump's centre to 8 um above it, as the 20 um pad feeds
+them (the generated bump list of the top's sign-off configuration).
 
 IR drop and macro power
 =======================
@@ -1120,9 +1120,10 @@ times, and the drops of the two levels add, so their shares must add to
   has short paths of its own,
 - 1.9% for the top, fed from the bumps.
 
-Each rail has about half the bumps that a grid per rail would give it (52
-and 39 against 91 each on the planned die), so the top's 1.9% must be shown by
-the first top grid run with the real bumps as sources, per rail.
+Each rail has half the bumps of the 50 um grid, and a point of the die lies
+up to 50 um from the nearest column of each rail (68 um at the west and east
+edges), so the top's 1.9% is shown by sign-off with the real bumps as sources,
+per rail.
 
 Macro power for that workload:
 

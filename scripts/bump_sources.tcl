@@ -47,34 +47,36 @@ if {![llength $straps]} {
 }
 
 # FEED POINTS
-# Each rail has its own bumps on a 50 um grid, the VSS grid offset from the VDD grid by 25 um in x
-# and y (VDD at x, y = 25 + 50n, VSS at x, y = 50 + 50n), each a 20 um square inside the die. Every
-# M9 strap of the bump's net under it gets a point every 4 um of its length under the bump, from
-# 8 um below the bump's centre to 8 um above it, so that the current enters across the whole bump
-# as it does through the bump's pad, and not at one line across its middle.
+# The bumps stand on one 50 um grid, centred on the die in x (x = 17.95 + 50n, y = 25 + 50m), each
+# a 20 um square inside the die, and the rail alternates by column, VDD in the even ones. Every M9
+# strap of the bump's net under it gets a point every 4 um of its length under the bump, from 8 um
+# below the bump's centre to 8 um above it, so that the current enters across the whole bump as it
+# does through the bump's pad, and not at one line across its middle.
 set pitch 50.0
+set first_x 17.95
+set first_y 25.0
 set bump_size 20.0
 set point_rise {-8.0 -4.0 0.0 4.0 8.0}
 set points [dict create VDD {} VSS {}]
 set half_bump [expr {$bump_size / 2}]
-foreach {net first} {VDD 25.0 VSS 50.0} {
-    for {set x $first} {$x + $half_bump <= $die_width} {set x [expr {$x + $pitch}]} {
-        for {set y $first} {$y + $half_bump <= $die_height} {set y [expr {$y + $pitch}]} {
-            set found 0
-            foreach strap $straps {
-                lassign $strap strap_net low high bottom top
-                if {$strap_net ne $net || $low < $x - $half_bump || $high > $x + $half_bump} continue
-                foreach rise $point_rise {
-                    set point_y [expr {$y + $rise}]
-                    if {$bottom > $point_y || $top < $point_y} continue
-                    dict lappend points $net [list [expr {($low + $high) / 2}] $point_y]
-                    incr found
-                }
+for {set column 0} {$first_x + $column * $pitch + $half_bump <= $die_width} {incr column} {
+    set x [expr {$first_x + $column * $pitch}]
+    set net [expr {$column % 2 ? "VSS" : "VDD"}]
+    for {set y $first_y} {$y + $half_bump <= $die_height} {set y [expr {$y + $pitch}]} {
+        set found 0
+        foreach strap $straps {
+            lassign $strap strap_net low high bottom top
+            if {$strap_net ne $net || $low < $x - $half_bump || $high > $x + $half_bump} continue
+            foreach rise $point_rise {
+                set point_y [expr {$y + $rise}]
+                if {$bottom > $point_y || $top < $point_y} continue
+                dict lappend points $net [list [expr {($low + $high) / 2}] $point_y]
+                incr found
             }
-            if {!$found} {
-                puts stderr [format "bump_sources: no %s strap under the bump at (%.1f, %.1f)" $net $x $y]
-                exit 1
-            }
+        }
+        if {!$found} {
+            puts stderr [format "bump_sources: no %s strap under the bump at (%.1f, %.1f)" $net $x $y]
+            exit 1
         }
     }
 }

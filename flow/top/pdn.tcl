@@ -26,18 +26,18 @@ add_pdn_stripe -grid top -layer M6 -width 0.16 -spacing 0.096 -pitch 10.8 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0 -extend_to_boundary
 
 # M8 and M9 carry power alone, from the bumps over the whole die. M8 alternates the rails every
-# 2.5 um, because it spreads each bump's current over the 50 um between the columns of its rail.
-# Straps that run the width of the die need 1 um between them, so they are 1.5 um wide.
+# 2.5 um, because it spreads each bump column's current over the 100 um to the next column of its
+# rail. Straps that run the width of the die need 1 um between them, so they are 1.5 um wide.
 add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0 -starts_with POWER
 
-# Each rail has its own bumps on a 50 um grid, the VSS grid offset from the VDD grid by 25 um in x
-# and y (VDD at x, y = 25 + 50n, VSS at x, y = 50 + 50n), so each column of bumps holds one rail and
-# its M9 straps run unbroken under them. M9 is at most 2 um wide, so five straps at a 4 um pitch
-# fill each 20 um bump.
+# The bumps stand on one 50 um grid, centred on the die in x (x = 17.95 + 50n, y = 25 + 50m), and
+# the rail alternates by column, VDD in the even ones. A column then holds one rail, so its M9
+# straps run unbroken under it. M9 is at most 2 um wide, so five straps at a 4 um pitch fill each
+# 20 um bump.
 set strap_width 1.6
-foreach {net column} {VDD 25.0 VSS 50.0} {
+foreach {net column} {VDD 17.95 VSS 67.95} {
     foreach shift {-8.0 -4.0 0.0 4.0 8.0} {
-        add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_width -pitch 50.0 \
+        add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_width -pitch 100.0 \
             -offset [expr {$column + $shift}]
     }
 }
