@@ -1,10 +1,10 @@
 include = ["signoff/scu_top.limits.toml", "signoff/scu_top.bumps.toml"]
 design = "designs/scu_top.json"
 # The timing audit searches from each of the top's 4,396 input ports, twice,
-# about 1.1 to 1.6 s a search in one thread on the routed top, so one mode
-# takes about three hours; patience multiplies every tool's time-out of an
+# about 1.5 to 1.9 s a search in one thread on the routed top, so one mode
+# takes about five hours; patience multiplies every tool's time-out of an
 # hour.
-patience = 5
+patience = 7
 # CLOCKS
 # axi_clk is clk divided by two outside the block with rising edges aligned at
 # the pins, and both are timed together in one SDC.
