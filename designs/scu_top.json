@@ -70,8 +70,7 @@
       "+test=resets +seed=3",
       "+test=table_race +seed=4",
       "+test=partial",
-      "+test=idle",
-      "+test=held_rows +seed=5"
+      "+test=idle"
     ]
   },
   "spec": "doc/plan.rst",

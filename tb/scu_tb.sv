@@ -2394,14 +2394,22 @@ module scu_tb;
     read_beat_t beats[$];
     int lanes[64];
     int spots[$];
-    bit [31:0] status;
-    program_stream(16 * s + bucket, stream_base(16 * s + bucket), stream_base(16 * s + bucket) + 28'h1_0000);
+    bit [27:0] base;
+    base = stream_base(16 * s + bucket);
+    program_stream(16 * s + bucket, base, base + 28'h1_0000);
     write_config(4'(1 << s), 32'h0, 32'hFFFF_FFFF, 5'd0);
     wr_mode[s] = WR_STOP;
     for (int n = 0; n < 48; n++) begin
       spots.push_back(n);
     end
-    spots.shuffle();
+    for (int i = 47; i > 0; i--) begin
+      int j;
+      int held;
+      j = int'(rng.below(i + 1));
+      held = spots[i];
+      spots[i] = spots[j];
+      spots[j] = held;
+    end
     spots = spots[0:count - 1];
     for (int n = 0; n < 3; n++) begin
       for (int l = 0; l < 64; l++) begin
@@ -2435,8 +2443,9 @@ module scu_tb;
   task automatic held_rows_running(input int s, input int bucket);
     read_beat_t beats[$];
     int lanes[64];
-    bit [31:0] status;
-    program_stream(16 * s + bucket, stream_base(16 * s + bucket), stream_base(16 * s + bucket) + 28'h1_0000);
+    bit [27:0] base;
+    base = stream_base(16 * s + bucket);
+    program_stream(16 * s + bucket, base, base + 28'h1_0000);
     write_config(4'(1 << s), 32'h0, 32'hFFFF_FFFF, 5'd0);
     wr_mode[s] = WR_STOP;
     for (int n = 0; n < 8; n++) begin
@@ -2479,8 +2488,7 @@ module scu_tb;
     wait_drained();
   endtask
 
-  task automatic test_held_rows();
-    watchdog_cycles = 30000;
+  task automatic held_rows_passes();
     for (int s = 0; s < SLICES; s++) begin
       held_rows_idle(s, int'(rng.below(16)), 1);
       held_rows_idle(s, int'(rng.below(16)), int'(rng.between(2, 16)));
@@ -2510,6 +2518,8 @@ module scu_tb;
     end
     check_counters();
     overlapped_access();
+    watchdog_cycles = cycle + 12000;
+    held_rows_passes();
   endtask
 
   // MAIN
@@ -2560,7 +2570,6 @@ module scu_tb;
       "table_race": test_table_race();
       "partial": test_partial();
       "idle": test_idle();
-      "held_rows": test_held_rows();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
 
