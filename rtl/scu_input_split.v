@@ -109,16 +109,23 @@ module scu_input_split (
   // stream's inputs reach only the west-edge registers. The ready decision
   // assumes that the ready or flush beat of this cycle is taken, which is
   // exact while the source keeps mem_rd_valid high.
+  // in_credit leaves a slice late in the cycle and crosses the spine, so the
+  // check is settled from flops for both of its values and in_credit only
+  // picks one.
   reg  [3:0] credit_count [0:3];
+  reg  [3:0] credit_ok_with;
+  reg  [3:0] credit_ok_without;
   reg  [3:0] credit_ok_next;
+  reg  [2:0] credit_need;
 
   integer s;
 
   always @(*) begin
     for (s = 0; s < 4; s = s + 1) begin
-      credit_ok_next[s] = ({1'b0, credit_count[s]} + {4'd0, in_credit[s]}
-                           >= 5'd1 + {4'd0, beat_valid[s]} + {4'd0, mem_rd_ready | inject})
-                          | ~slice_enable[s];
+      credit_need = 3'd1 + {2'd0, beat_valid[s]} + {2'd0, mem_rd_ready | inject};
+      credit_ok_with[s] = ({1'b0, credit_count[s]} + 5'd1 >= {2'd0, credit_need}) | ~slice_enable[s];
+      credit_ok_without[s] = ({1'b0, credit_count[s]} >= {2'd0, credit_need}) | ~slice_enable[s];
+      credit_ok_next[s] = in_credit[s] ? credit_ok_with[s] : credit_ok_without[s];
     end
   end
 
