@@ -37,6 +37,8 @@ TOP_DENSITY ?= 0.55
 # streams that cross the west end and room for the hold padding of the inputs.
 TOP_EDGE_FILL ?= 0.2
 TOP_SPINE_STAGE := u_spine_retime*
+TOP_CREDIT_STAGE := u_input_split/credit_count* u_input_split/quarter_open* u_input_split/mem_rd_ready* \
+                     u_input_split/inject*
 
 TOP_TARGETS := clock-slew-top synth-top floorplan-top pdn-top place-top picture-top bumps-top ir-top \
                check-floorplan-top check-floorplan-bad-top cts-top route-top eco-top final-top
@@ -98,12 +100,13 @@ $(TOP_DIR)/pdn/bump_sources.toml: $(TOP_DIR)/pdn/$(TOP).def scripts/bump_sources
 
 # PLACEMENT
 $(TOP_DIR)/place/inputs.sha256: $(TOP_DIR)/pdn/$(TOP).odb flow/top/place.tcl $(TOP_FUNC_SDC) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),density=$(TOP_DENSITY) edge=$(TOP_EDGE_FILL) layers=$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS))
+	$(call content_stamp,$(filter-out FORCE,$^),density=$(TOP_DENSITY) edge=$(TOP_EDGE_FILL) layers=$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) \
+	  spine=$(TOP_SPINE_STAGE) credit=$(TOP_CREDIT_STAGE))
 
 $(TOP_DIR)/place/$(TOP).odb: $(TOP_DIR)/place/inputs.sha256
 	$(call top_layout_env,$(@D)) INPUT_DB=$(TOP_DIR)/pdn/$(TOP).odb SDC_FILE=$(TOP_FUNC_SDC) \
 	PLACE_DENSITY=$(TOP_DENSITY) EDGE_FILL=$(TOP_EDGE_FILL) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
-	SPINE_STAGE="$(TOP_SPINE_STAGE)" $(call layout,flow/top/place.tcl,$(@D)/place.log)
+	SPINE_STAGE="$(TOP_SPINE_STAGE)" CREDIT_STAGE="$(TOP_CREDIT_STAGE)" $(call layout,flow/top/place.tcl,$(@D)/place.log)
 
 $(TOP_DIR)/place/$(TOP).def: $(TOP_DIR)/place/$(TOP).odb
 

@@ -222,9 +222,38 @@ set die_width [[$block getDieArea] xMax]
 pack_registers $spine_targets [expr {$die_width / 2 - round(4.0 * $dbu)}] $::env(EDGE_FILL)
 puts "placed [llength $spine_targets] mid-spine registers"
 
+# The input split's credit and ready registers take each slice's in_credit, whose pins stand at the
+# four inner corners of the slices, up to 370 um apart, and in_credit leaves a slice late in the
+# cycle. They are packed at the centre of those pins. Left to the placer in top-route-13, they drifted
+# 100 um north of it, and the south slices' credits missed setup by 175 ps.
+set credit_x 0
+set credit_y 0
+set credit_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm in_credit]
+    if {$pin eq "NULL"} continue
+    lassign [$pin getAvgXY] found x y
+    incr credit_x $x
+    incr credit_y $y
+    incr credit_pins
+}
+if {$credit_pins != 4} { error "found $credit_pins slice in_credit pins, expected 4" }
+set credit_targets {}
+foreach inst [$block getInsts] {
+    if {![is_register $inst]} continue
+    foreach pattern $::env(CREDIT_STAGE) {
+        if {[string match $pattern [$inst getName]]} { lappend credit_targets [list $inst [expr {$credit_y / 4}]] }
+    }
+}
+if {![llength $credit_targets]} { error "no register matches $::env(CREDIT_STAGE)" }
+pack_registers $credit_targets [expr {$credit_x / 4}] $::env(EDGE_FILL)
+puts [format "placed %d credit registers at (%.1f, %.1f) um" [llength $credit_targets] \
+    [expr {$credit_x / 4.0 / $dbu}] [expr {$credit_y / 4.0 / $dbu}]]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-foreach target [concat $edge_targets $bus_targets $spine_targets] {
+foreach target [concat $edge_targets $bus_targets $spine_targets $credit_targets] {
     [lindex $target 0] setPlacementStatus PLACED
 }
 
