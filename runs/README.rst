@@ -610,3 +610,46 @@ A dash means the stage was not reached in that run.
      - \-
      - \-
      - \-
+   * - `top-route-13 <top-route-13.rst>`_
+     - scu_top
+     - 251ea34
+     - final, on the SLICE_BUSY RTL and the one bump grid; setup missed on
+       the slices' in_credit into the input split
+     - -175.4 (SS)
+     - -1,679.3
+     - 8.2 (FF)
+     - not kept
+     - 0
+     - \-
+   * - `top-route-14 <top-route-14.rst>`_
+     - scu_top
+     - 96a0e5d
+     - final, with the credit registers at the centre of the in_credit pins
+     - -129.6 (SS)
+     - not kept
+     - 8.3 (FF)
+     - not kept
+     - 0
+     - \-
+   * - `top-route-15 <top-route-15.rst>`_
+     - scu_top
+     - 29813e1
+     - final, with the credit check settled from flops; slack and
+       electrical in sign-off
+     - +4.1 (SS), +7.7 (sign-off)
+     - 0
+     - 5.6 (FF), 5.1 (FF, sign-off)
+     - 632 tracks on 628 gcell edges
+     - 0
+     - \-
+   * - `flat-timing-7 <flat-timing-7.rst>`_
+     - both
+     - 29813e1
+     - flat timing of slice-route-16 and top-route-15, judged by the flat
+       gate: passes with the listed miss inside the slices
+     - +4.5 top, -18.6 in slices
+     - \-
+     - 5.0 (FF)
+     - \-
+     - \-
+     - \-
