@@ -653,3 +653,16 @@ A dash means the stage was not reached in that run.
      - \-
      - \-
      - \-
+   * - `top-signoff-9 <top-signoff-9.rst>`_
+     - scu_top
+     - 29813e1
+     - the top's checks in groups on top-route-15: slack, electrical, drc,
+       power, ir (VSS 1.890% against 1.9%), mutants and the rest pass;
+       levels fails without the slice's whole run; routing, macros, lvs,
+       gatesim and the audit not judged
+     - +7.7 (sign-off)
+     - 0
+     - 5.1 (FF, sign-off)
+     - \-
+     - 0 judged deck markers
+     - \-
