@@ -666,3 +666,25 @@ A dash means the stage was not reached in that run.
      - \-
      - 0 judged deck markers
      - \-
+   * - `slice-signoff-9 <slice-signoff-9.rst>`_
+     - scu_slice
+     - cf7ae11
+     - whole sign-off of slice-route-16 in this build: SIGNOFF PASS, 28
+       checks, as in slice-signoff-7
+     - +16.9 (sign-off)
+     - 0
+     - 1.8 (FF, sign-off)
+     - \-
+     - 0 judged deck markers
+     - \-
+   * - `top-signoff-10 <top-signoff-10.rst>`_
+     - scu_top
+     - cf7ae11
+     - the top's remaining checks on top-route-15: routing, macros, lvs,
+       gatesim and levels pass; the timing audit tried again and not ended
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router rule violations (sign-off)
+     - \-
